@@ -8,16 +8,18 @@ set block [ord::get_db_block]
 
 # Sign-off's extraction of this routing, one file a corner, where a sign-off
 # run has left it; a build from a clean checkout has none, and then the
-# platform's rules extract it. A flavour swap changes no wire, so the
-# parasitics stay valid through the swaps below.
+# platform's rules extract it in a stage of its own. A flavour swap changes no
+# wire, so the parasitics stay valid through the swaps below.
 set signoff_spefs [glob -nocomplain $::env(ECO_PARASITICS)/*.spef]
-if {[llength $signoff_spefs] > 0} {
-  foreach corner $corners {
+foreach corner $corners {
+  if {[llength $signoff_spefs] > 0} {
     read_spef -corner $corner $::env(ECO_PARASITICS)/[dict get $corner_tags $corner].spef
+  } else {
+    read_spef -corner $corner $out/6_route.spef
   }
-} else {
-  puts "eco: no sign-off parasitics in $::env(ECO_PARASITICS), extracting with the platform's rules"
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+if {![llength $signoff_spefs]} {
+  puts "eco: no sign-off parasitics in $::env(ECO_PARASITICS), read the platform's extraction"
 }
 
 # A flavour swap keeps the cell's footprint and pins, so that no wire changes
@@ -48,31 +50,134 @@ foreach line [split [read $handle] \n] {
 }
 close $handle
 
-# Hold: the hold buffers on each path that misses by less than 2 ps of margin
-# go to RVT, which is slower at the same footprint. A pass that costs setup
-# below 0 is taken back.
+proc setup_slack {inst} {
+  set ends [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay max]
+  if {![llength $ends]} {
+    return 1e6
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# Hold: the hold and input buffers on each path that misses by less than 8 ps
+# of margin go to RVT, which is slower at the same footprint, where the buffer
+# has 20 ps of setup slack to give. A swap that still leaves setup below 0 is
+# taken back.
 for {set pass 0} {$pass < 2} {incr pass} {
-  set swapped {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max 2.0 -group_path_count 100 -endpoint_path_count 1] {
+  # The paths go stale with the first swap, so the buffers are listed first
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max 8.0 -group_path_count 1000 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
       if {[$pin is_top_level_port] || ![$pin is_driver]} {
         continue
       }
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {[string match hold* [$inst getName]] && [lsearch -exact $swapped $inst] < 0 && [swap_flavour $inst R]} {
-        lappend swapped $inst
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {[regexp {^(hold|input)[0-9]+$} $name] && [lsearch -exact $candidates $name] < 0} {
+        lappend candidates $name
       }
     }
   }
-  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
-    foreach inst $swapped {
-      swap_flavour $inst $primary_tag
+  set swapped {}
+  foreach name $candidates {
+    set inst [$block findInst $name]
+    if {[setup_slack $inst] < 20.0} {
+      continue
     }
-    puts "eco: pass $pass taken back, it cost setup"
+    set original [[$inst getMaster] getName]
+    if {[swap_flavour $inst R]} {
+      dict set swapped $inst $original
+    }
+  }
+  set taken_back 0
+  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+    dict for {inst original} $swapped {
+      if {[setup_slack $inst] < 0} {
+        $inst swapMaster [[ord::get_db] findMaster $original]
+        incr taken_back
+      }
+    }
+  }
+  puts "eco: hold pass $pass swapped [dict size $swapped] buffers, took back $taken_back"
+  if {![dict size $swapped]} {
     break
   }
 }
 
+# Slew that a swap cannot mend: a long wire to one load, such as a scan jump
+# across the block. A buffer at the midpoint drives the far loads, and only
+# the new buffer is placed; the cut net and the new one are routed again.
+report_check_types -max_slew -violators > $out/reports/6_eco_slew_swapped.rpt
+set slew_pins {}
+set handle [open $out/reports/6_eco_slew_swapped.rpt]
+foreach line [split [read $handle] \n] {
+  if {[string match *VIOLATED* $line]} {
+    lappend slew_pins [lindex $line 0]
+  }
+}
+close $handle
+set slew_nets {}
+foreach name $slew_pins {
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [get_full_name [get_nets -of_objects $pin]]
+  dict lappend slew_nets $net $name
+}
+set eco_buffers {}
+set rerouted {}
+if {[dict size $slew_nets] > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  global_route -start_incremental
+  set statuses {}
+  foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+  }
+  dict for {net loads} $slew_nets {
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+    set driver_inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      set load_inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $load]]]]
+      lappend xs [lindex [$load_inst getLocation] 0]
+      lappend ys [lindex [$load_inst getLocation] 1]
+    }
+    set load_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set load_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set x [expr {($driver_x + $load_x) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $load_y) / 2.0 / $dbu}]
+    set name eco_slew_buffer_[llength $eco_buffers]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$primary_tag -net $net -load_pins [get_pins $loads] \
+      -location [list $x $y] -buffer_name $name -net_name eco_slew_net_[llength $eco_buffers]
+    puts "eco: $name on $net, driving [llength $loads] loads, at ($x, $y) um"
+    lappend eco_buffers $name
+    lappend rerouted $net eco_slew_net_[expr {[llength $eco_buffers] - 1}]
+  }
+  # Only the new buffers move while they are legalised
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $eco_buffers [$inst getName]] < 0 && [$inst isPlaced]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]]} {
+      $inst setPlacementStatus [dict get $statuses [$inst getName]]
+    }
+  }
+  foreach net_name $rerouted {
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/reports/6_eco_route_drc.rpt -verbose 1
+}
+puts "eco: [llength $eco_buffers] slew buffers"
+
+# The reports read the parasitics from before the ECO; new wires have none
 report_check_types -max_slew -violators > $out/reports/6_eco_slew_after.rpt
 report_worst_slack -min -digits 2
 report_worst_slack -max -digits 2

@@ -136,8 +136,11 @@ $(FLOW_BUILD)/$(1)/6_route.odb: $(FLOW_BUILD)/$(1)/6_route.sig
 # and fill: flavour swaps for slew and hold, with the RVT libraries loaded too.
 # The parasitics are sign-off's SS.spef and FF.spef of the routed level, copied
 # from a run with --only parasitics.
-$(FLOW_BUILD)/$(1)/6_eco.sig: FORCE | $(FLOW_BUILD)/$(1)/6_route.odb
-	$$(call flow_signature,$(1),6_eco,$(FLOW_BUILD)/$(1)/6_route.odb $(wildcard $($(1)_ECO_PARASITICS)/*.spef) $(FLOW_COMMON) flow/eco.tcl constraints/$(1).sdc,$(flow_repair) $(call flow_eco,$(1)))
+$(FLOW_BUILD)/$(1)/6_route.spef: $(FLOW_BUILD)/$(1)/6_route.odb flow/extract.tcl
+	$$(call flow_openroad,$(1),extract,6_extract)
+
+$(FLOW_BUILD)/$(1)/6_eco.sig: FORCE | $(FLOW_BUILD)/$(1)/6_route.spef
+	$$(call flow_signature,$(1),6_eco,$(FLOW_BUILD)/$(1)/6_route.odb $(FLOW_BUILD)/$(1)/6_route.spef $(wildcard $($(1)_ECO_PARASITICS)/*.spef) $(FLOW_COMMON) flow/eco.tcl constraints/$(1).sdc,$(flow_repair) $(call flow_eco,$(1)))
 
 $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.sig
 	$$(call flow_openroad,$(1),eco,6_eco,$(flow_repair) $(call flow_eco,$(1)))
