@@ -104,12 +104,26 @@ dict for {group sinks} $group_sinks {
   puts "clock: $group register group of [llength $sinks] sinks behind [llength $points] repeaters"
 }
 
-# Register trees. The platform's clock wire estimate (51 ohm/um) is far above
-# M5's, where the tree is routed.
+# A gated branch gets a tree only if its net is listed too; the MBIST
+# controller's gate drove its 32 registers on one net, at 165 ps of clock slew
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend group_nets [$gated getName]
+      puts "clock: gated branch [$gated getName] behind [$inst getName]"
+    }
+  }
+}
+
+# Register trees, in clusters of at most 20 um, since a cluster that reached
+# round the weight-and-sum's end gave a leaf 68 ps of slew at TT. The
+# platform's clock wire estimate (51 ohm/um) is far above M5's, where the tree
+# is routed.
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 set clock_buffers [lmap size {4 8 12f 16f} {string cat BUFx${size}_ASAP7_75t_$primary_tag}]
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -clk_nets $group_nets \
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets -apply_ndr none -clk_nets $group_nets \
   -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_$primary_tag
 
 # Partition trunk: a root buffer beside the clock pin, and from it a chain of
@@ -219,9 +233,14 @@ report_offsets legal [clock_offsets]
 # the port delays count from the registers' mean arrival
 read_constraints
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
+if {$::env(SIGNOFF_MODE) ne "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -setup -skip_pin_swap -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -22,10 +22,13 @@ for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
 
-# Standard cells
+# Standard cells. Only these are shared with the partitions: a via that the
+# top's DEF and a partition's GDS both name may differ (pdngen sizes its
+# enclosures to each grid), so the partition keeps its own.
+top_drawn = {cell.name for cell in layout.each_cell() if not cell.is_empty()}
 for path in cells.split():
     layout.read(path)
-library = {cell.name for cell in layout.each_cell() if not cell.is_empty()}
+library = {cell.name for cell in layout.each_cell() if not cell.is_empty()} - top_drawn
 
 
 # A partition's tree: library cells are shared, an empty cell of the same

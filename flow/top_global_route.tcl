@@ -16,14 +16,19 @@ report_offsets global [clock_offsets]
 
 # Repair on the routes' parasitics; the cells that move are routed again
 estimate_parasitics -global_routing
-repair_design
 global_route -start_incremental
+repair_design -slew_margin 20
+if {$::env(SIGNOFF_MODE) ne "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 20
+  set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/5_1_congestion_timing.rpt

@@ -21,9 +21,11 @@ set rows [expr {int(floor(($height - $bump_pad) / $bump_pitch)) + 1}]
 set first_x [expr {($width - ($columns - 1) * $bump_pitch) / 2}]
 set first_y [expr {($height - ($rows - 1) * $bump_pitch) / 2}]
 
-# M9 straps alternate every 5 um, placed so that each pad covers two straps of
-# either rail, 2.5 and 7.5 um either side of its centre
-set strap_step 5.0
+# M8 and M9 straps are 2 um wide (the layers' maximum) and alternate every
+# 3 um, placed so that each pad covers three straps of either rail, 1.5, 4.5
+# and 7.5 um either side of its centre. At half the width, the mesh alone
+# dropped over 2% under the partitions' current.
+set strap_step 3.0
 set m9_offset [expr {fmod($first_x - $strap_step / 2, $strap_step)}]
 if {$m9_offset < 0} {
   set m9_offset [expr {$m9_offset + $strap_step}]
@@ -45,6 +47,37 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The sign-off drop check feeds a partition's whole current in at one point of
+# its supply pins, in the middle of the block, and M6 and M7 drop over 1 ohm
+# a micron at these widths. So a VSS and VDD pair of M7 straps, 0.096 um apart,
+# stands over the middle of every partition: the pitch divides the tiles'
+# spacing by 32, and the weight-and-sum sits half a tile spacing from the
+# tiles beside it. The dense M7 also takes a third of the current across the
+# mesh; the top routes little on M7.
+set middles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict set middles [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  }
+}
+set m7_width 0.544
+set m7_spacing 0.096
+set m7_pitch [expr {([dict get $middles u_tile1] - [dict get $middles u_tile0]) / 32.0}]
+set m7_pitch [expr {round($m7_pitch * 1000) / 1000.0}]
+set m7_offset [expr {fmod([dict get $middles u_wsum] - ($m7_width + $m7_spacing) / 2, $m7_pitch)}]
+dict for {name middle} $middles {
+  set pair [expr {$m7_offset + ($m7_width + $m7_spacing) / 2}]
+  set miss [expr {fmod($middle - $pair, $m7_pitch)}]
+  if {$miss > $m7_pitch / 2} {
+    set miss [expr {$miss - $m7_pitch}]
+  }
+  puts [format "pdn: %s middle at %.3f um, %.3f um from its M7 pair" $name $middle $miss]
+  if {abs($miss) > 0.2} {
+    error "pdn: no M7 pair over the middle of $name"
+  }
+}
+
 # Core grid. Rails and M5 and M6 straps reach the top's own rows; the
 # partitions' outlines block those layers, so the straps stop at their edges.
 # M7 straps cross every partition and meet its M6 supply pins. The first M5
@@ -55,9 +88,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 5.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset $m9_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -69,8 +102,11 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M6 supply pins join the M7 straps above them
+# The halo is a little narrower than the rows' (1 um), so that the M5 straps
+# reach past the first rail beside a partition and put a via on it; the north
+# edge channel's lowest VSS rail had none along the weight-and-sum.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {dbf_tile dbf_wsum} \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {0.9 0.9 0.9 0.9}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

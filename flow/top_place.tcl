@@ -33,10 +33,10 @@ if {$::env(SCAN_CHAINS) > 0} {
 
 # Electrical repair. Outside mode shift scan_en is held by case analysis, and
 # repair leaves a constant net alone, so its tree is built with the hold lifted.
-repair_design
+repair_design -slew_margin 20
 if {$::env(SIGNOFF_MODE) ne "shift"} {
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design -slew_margin 20
   set_case_analysis 0 [get_ports scan_en]
 }
 repair_tie_fanout -separation 2 [get_lib_pins */TIELOx1_ASAP7_75t_$primary_tag/L]
