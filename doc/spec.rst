@@ -456,7 +456,8 @@ Sizes
 
 The sizes come from the planning estimate of 0.14 um² a cell. Utilization is
 the area of cells and macros over the core area. The real outline is fixed at
-RTL freeze from the measured synthesis areas at the same utilizations.
+RTL freeze from the measured synthesis areas at the same utilizations (see
+RTL freeze below).
 
 ==================================  ===========  ==================
 Item                                Tile         Weight-and-sum
@@ -627,3 +628,33 @@ minimum reset length, a scan shift simulation through every chain, and flat
 timing across both levels. The ``signoff`` command judges each partition and
 the top, and the design is signed off when every level passes it and those
 scripts pass.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7727614, the last change to ``rtl/``. From then
+on an RTL change needs a reason from a report, a review row or a failing
+test, and CI keeps checking line and branch coverage against the 90% target.
+
+The outline below is what the frozen netlists give at the utilization
+targets, with the die 3:1 and the channels of the top under 10 um. It is fixed
+in the flow (``CORE_SIZE`` of each partition), so a later netlist no longer
+moves it, and the floorplan check fails a die of any other size.
+
+==========================  ===================  ==================  =============
+Level                       Cells and macros     Core at target      Die (um)
+==========================  ===================  ==================  =============
+``dbf_tile``                2,253 + 936 um²      82.728 by 69.120    84.888 by
+                                                 um, 55.8%           71.280
+``dbf_wsum``                4,620 um²            234.846 by 31.860   237.006 by
+                                                 um, 61.7%           34.020
+``dbf_top``                 four tiles, the      channels 2.70 at    359.964 by
+                            weight-and-sum and   the edges, 9.72     120.420,
+                            582 um² of its own   between the rows,   2.99:1
+                                                 5.0 between tiles
+==========================  ===================  ==================  =============
+
+The tile's core keeps the aspect of 1.2 that puts the die at 3:1 (run record
+"Partition outlines for a 3:1 die"). The weight-and-sum's width follows its
+lanes, each above its tile.
+

@@ -30,11 +30,13 @@ YOSYS ?= yosys
 # RTL of a level: the files that its design description lists
 flow_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
-# Element tile
+# Element tile. Since RTL freeze the cores are fixed at the sizes that the
+# frozen netlists gave at the utilization targets; the die adds 1.08 um a side.
 dbf_tile_RTL := $(call flow_rtl,designs/dbf_tile.json)
 dbf_tile_MACROS = fakeregfile_64x64
 dbf_tile_UTILIZATION = 0.56
 dbf_tile_ASPECT = 1.2
+dbf_tile_CORE_SIZE = 82.728 69.120
 dbf_tile_DENSITY = 0.66
 dbf_tile_SYNTH_VT = LVT
 dbf_tile_FLOW_VT = LVT SLVT
@@ -44,6 +46,7 @@ dbf_wsum_RTL := $(call flow_rtl,designs/dbf_wsum.json)
 dbf_wsum_MACROS =
 dbf_wsum_UTILIZATION = 0.62
 dbf_wsum_ASPECT = 7.4
+dbf_wsum_CORE_SIZE = 234.846 31.860
 dbf_wsum_DENSITY = 0.70
 dbf_wsum_SYNTH_VT = LVT
 dbf_wsum_SYNTH_EXTRA = -booth

@@ -12,6 +12,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Targets of the specification
 UTILIZATION = {"dbf_tile": 0.56, "dbf_wsum": 0.62}
+FROZEN_DIE = {"dbf_tile": (84.888, 71.280), "dbf_wsum": (237.006, 34.020)}
 OUTLINE_TOLERANCE = 1.0   # points, outline against the utilization target
 GROWTH_TOLERANCE = 10.0   # points that repair and ties may add by placement
 SIGNAL_LAYER = {"dbf_tile": 6, "dbf_wsum": 6, "dbf_top": 7}
@@ -223,6 +224,12 @@ def check_utilization(report, level, settings, floorplan, placed):
     report.item(level, "utilization at floorplan", abs(outline - 100 * target) <= OUTLINE_TOLERANCE,
                 f"{outline:.1f}% of {core:.0f} um2 (cells {cells:.0f}, macros {macros:.0f}), "
                 f"target {100 * target:.0f}% within {OUTLINE_TOLERANCE} points")
+    width, height = FROZEN_DIE[level]
+    die = floorplan.getDieArea()
+    drawn = (um(die.xMax() - die.xMin(), floorplan), um(die.yMax() - die.yMin(), floorplan))
+    report.item(level, "frozen outline", abs(drawn[0] - width) < 1e-3 and abs(drawn[1] - height) < 1e-3,
+                f"die {drawn[0]:.3f} x {drawn[1]:.3f} um, frozen at {width:.3f} x {height:.3f} um "
+                f"(CORE_SIZE {settings[level].get('CORE_SIZE', '')!r})")
     cells, macros, core = area_use(placed)
     grown = 100.0 * (cells + macros) / core
     report.item(level, "utilization placed", grown <= 100 * target + GROWTH_TOLERANCE,
