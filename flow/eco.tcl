@@ -60,7 +60,7 @@ proc setup_slack {inst} {
 
 # Hold: the hold and input buffers on each path that misses by less than 8 ps
 # of margin go to RVT, which is slower at the same footprint, where the buffer
-# has 20 ps of setup slack to give. A swap that still leaves setup below 0 is
+# has 10 ps of setup slack to give. A swap that still leaves setup below 0 is
 # taken back.
 for {set pass 0} {$pass < 2} {incr pass} {
   # The paths go stale with the first swap, so the buffers are listed first
@@ -79,7 +79,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set swapped {}
   foreach name $candidates {
     set inst [$block findInst $name]
-    if {[setup_slack $inst] < 20.0} {
+    if {[setup_slack $inst] < 10.0} {
       continue
     }
     set original [[$inst getMaster] getName]
