@@ -13,17 +13,31 @@ dbf_tile,setup_slack_ns,0.004243
 dbf_tile,synth_cells,16991
 dbf_tile,timed_endpoints,14622
 dbf_tile,wire_length_um,70736.4
+dbf_top,bench_beam_interval_cycles,8
+dbf_top,bench_latency_cycles,25
+dbf_top,cell_area_um2,760.449
+dbf_top,core_area_um2,43152.5
+dbf_top,die_area_um2,43346.9
+dbf_top,excepted_endpoints,136
+dbf_top,exceptions,4
+dbf_top,hold_slack_ns,0.003508
+dbf_top,period_ns,0.889
+dbf_top,power_mw,141.954
+dbf_top,setup_slack_ns,0.097399
+dbf_top,synth_cells,3755
+dbf_top,timed_endpoints,8516
+dbf_top,wire_length_um,61527.2
 dbf_wsum,bench_beam_interval_cycles,8
 dbf_wsum,bench_latency_cycles,25
-dbf_wsum,cell_area_um2,4833.28
-dbf_wsum,core_area_um2,7350.55
-dbf_wsum,die_area_um2,7926.05
+dbf_wsum,cell_area_um2,4968.98
+dbf_wsum,core_area_um2,7482.19
+dbf_wsum,die_area_um2,8062.94
 dbf_wsum,excepted_endpoints,0
 dbf_wsum,exceptions,1
-dbf_wsum,hold_slack_ns,0.000346
+dbf_wsum,hold_slack_ns,0.001264
 dbf_wsum,period_ns,0.889
-dbf_wsum,power_mw,23.7336
-dbf_wsum,setup_slack_ns,0.003366
-dbf_wsum,synth_cells,36138
+dbf_wsum,power_mw,24.2869
+dbf_wsum,setup_slack_ns,0.006613
+dbf_wsum,synth_cells,37024
 dbf_wsum,timed_endpoints,19111
-dbf_wsum,wire_length_um,159993
+dbf_wsum,wire_length_um,160895
