@@ -48,17 +48,19 @@ ci-flow:
 	$(PYTHON) scripts/check_floorplan.py --levels dbf_tile
 
 # every level from a clean checkout to GDS, the sign-off command at each level
-# (partitions first, since the top's levels check reads their runs) and the
-# project's own checks; a failure is reported at the end, after all have run
+# and the project's own checks; a failure is reported at the end, after all
+# have run. The partitions' runs come before the top's build, since its views
+# read their parasitics and its levels check reads their verdicts.
 SIGNOFF_JOBS ?= 8
 
 signoff:
 	$(MAKE) gds-dbf_tile gds-dbf_wsum
-	$(MAKE) gds-dbf_top ABSTRACT_SOURCE=6_final TOP_BUILD_PARTITIONS=0
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in dbf_tile dbf_wsum; do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
+	$(MAKE) gds-dbf_top ABSTRACT_SOURCE=6_final TOP_BUILD_PARTITIONS=0 || exit 1; \
+	$(SIGNOFF) run signoff/dbf_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

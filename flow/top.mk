@@ -12,6 +12,9 @@ TOP_THREADS ?= 4
 # Partition views come from this stage of each partition's flow
 ABSTRACT_SOURCE ?= 6_final
 ABSTRACT_CORNERS = SS FF TT
+
+# The views read the partitions' parasitics from their sign-off runs
+ABSTRACT_PARASITICS ?= build/signoff
 TOP_PARTITIONS = dbf_tile dbf_wsum
 
 # With TOP_BUILD_PARTITIONS = 0 the partitions' databases are taken as they
@@ -64,12 +67,13 @@ endef
 # Partition abstracts, one corner a session
 define abstract_rules
 $(ABSTRACT_BUILD)/$(1).sig: FORCE $(call abstract_prerequisite,$(1))
-	$$(call top_signature,$(ABSTRACT_BUILD),$(1),$(call abstract_source,$(1)) flow/top_abstract.tcl constraints/$(1).sdc,$(ABSTRACT_CORNERS))
+	$$(call top_signature,$(ABSTRACT_BUILD),$(1),$(call abstract_source,$(1)) $(wildcard $(ABSTRACT_PARASITICS)/$(1)/parasitics/*.spef) flow/top_abstract.tcl constraints/$(1).sdc,$(ABSTRACT_CORNERS))
 
 $(call abstract_views,$(1)) &: $(ABSTRACT_BUILD)/$(1).sig
 	@for corner in $(ABSTRACT_CORNERS); do \
 	  echo "flow: $(1) abstract, corner $$$$corner"; \
 	  cd $(CURDIR) && DESIGN=$(1) CORNER=$$$$corner ODB=$(call abstract_source,$(1)) SDC=constraints/$(1).sdc \
+	    PARASITICS=$(ABSTRACT_PARASITICS)/$(1)/parasitics/$$$$corner.spef \
 	    ABSTRACT_DIR=$(ABSTRACT_BUILD) FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit flow/top_abstract.tcl \
 	    > $(ABSTRACT_BUILD)/logs/$(1)_$$$$corner.log 2>&1 || { tail -n 30 $(ABSTRACT_BUILD)/logs/$(1)_$$$$corner.log; exit 1; }; \

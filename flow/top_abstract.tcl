@@ -28,12 +28,26 @@ foreach net [$block getNets] {
     set routed 1
   }
 }
+# Sign-off's parasitics of the routed partition where its run has left them,
+# else the platform's extraction, written out and read back. Timed straight
+# after extract_parasitics in the same session, the clock nets carried about
+# a third of their wire capacitance, the views came out 35 ps early at SS, and
+# the top was balanced up to 150 ps off in flat timing.
 source $platform/setRC.tcl
-if {$routed} {
+set spef [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : ""}]
+if {$routed && $spef ne "" && [file exists $spef]} {
+  read_spef $spef
+  set parasitics "sign-off's"
+} elseif {$routed} {
+  puts "abstract: no sign-off parasitics at $spef, extracting with the platform's rules"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/${design}_$corner.spef
+  read_spef $out/${design}_$corner.spef
+  set parasitics extracted
 } else {
   estimate_parasitics -placement
+  set parasitics placement
 }
 
 # The views are written with no port driver, since the model would count the
@@ -64,4 +78,4 @@ set handle [open $out/${design}_$corner.latency w]
 puts $handle [format "%.2f" $latency]
 close $handle
 puts [format "abstract: %s %s, clock %s, parasitics %s, mean register latency %.1f ps" $design $corner \
-  [expr {$tree_built ? "propagated" : "ideal"}] [expr {$routed ? "extracted" : "placement"}] $latency]
+  [expr {$tree_built ? "propagated" : "ideal"}] $parasitics $latency]
