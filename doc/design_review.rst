@@ -95,8 +95,9 @@ specification, and the run that covers it.
        their inputs, which keep over 500 ps of setup slack. The strip is about
        8 um, and the remaining hold buffers count in the tile's cells and area.
      - routed tile in sign-off (hold +6.0 ps at FF, +18.1 ps at SS) and the
-       level figures: the lead is 22 to 29 ps after extraction, not 50, and
-       425 hold buffers make up the rest (listed as a miss)
+       level figures with sign-off's parasitics: the lead is 35 to 52 ps at
+       SS but 25 to 37 ps at FF, and 129 buffers in the macro inputs' fan-in
+       make up the rest (the FF lead is listed as a miss)
    * - R9
      - The IR split of 1% in a partition and 2% at the top fails with single
        feed points on a 40 um grid (about 2.2% in the top alone). The macro's
@@ -107,8 +108,10 @@ specification, and the run that covers it.
        macro's write clock is gated, and each macro counts at its Liberty
        power under the workload (about 3.8 mW, not less than the 3 mW
        assumed), with nothing added. The split is checked on a measured tile.
-     - sign-off IR: 0.42% in the tile (within 1%); the top's first run
-       read 3.47% on VDD and 17.7% on VSS (listed as a miss)
+     - sign-off IR at every level: 0.42% in the tile and 0.37% in the
+       weight-and-sum (within 1%), 0.76% on VDD and 1.74% on VSS in the top
+       (within 2%), with each partition's feed point under its own pair of
+       M7 straps; the levels add to at most 2.09%
    * - R10
      - The boundary budget split 864 ps as 300 + 264 + 300 ps and kept
        nothing for the 30 ps of skew, OCV on the unshared clock paths (about

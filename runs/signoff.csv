@@ -15,18 +15,18 @@ dbf_tile,timed_endpoints,14622
 dbf_tile,wire_length_um,70736.4
 dbf_top,bench_beam_interval_cycles,8
 dbf_top,bench_latency_cycles,25
-dbf_top,cell_area_um2,760.449
+dbf_top,cell_area_um2,750.928
 dbf_top,core_area_um2,43152.5
 dbf_top,die_area_um2,43346.9
 dbf_top,excepted_endpoints,136
 dbf_top,exceptions,4
-dbf_top,hold_slack_ns,0.003508
+dbf_top,hold_slack_ns,0.012652
 dbf_top,period_ns,0.889
-dbf_top,power_mw,141.954
-dbf_top,setup_slack_ns,0.097399
+dbf_top,power_mw,141.961
+dbf_top,setup_slack_ns,0.090349
 dbf_top,synth_cells,3755
 dbf_top,timed_endpoints,8516
-dbf_top,wire_length_um,61527.2
+dbf_top,wire_length_um,61567
 dbf_wsum,bench_beam_interval_cycles,8
 dbf_wsum,bench_latency_cycles,25
 dbf_wsum,cell_area_um2,4968.98
