@@ -37,6 +37,9 @@ W11  dbf_wsum  flavour-swap ECO         final  +3.4      0.0       +0.3       0 
 P1   dbf_top   placed, placed views     place  +138.9    0.0       +27.0      not run   not run  42,358
 P2   dbf_top   routed, routed views     final  -71.0     -2,675.6  -7.8       0         0        43,249
 P3   dbf_top   grid clear, tree groups  final  +55.0     0.0       -5.7       0         0        43,249
+W12  dbf_wsum  frozen RTL, ECO 10 ps    final  +6.6      0.0       +1.3       0         0        8,063 (4,969)
+P4   dbf_top   M7 pairs, gated tree     final  +97.4     0.0       +3.5       0         0        43,347
+P5   dbf_top   views, sign-off SPEF     final  +90.3     0.0       +12.7      0         0        43,347
 ===  ========  =======================  =====  ========  ========  =========  ========  =======  =============
 
 Records
@@ -63,4 +66,9 @@ Records
 * ``checks_scan_shift.rst``, ``checks_flat_timing.rst``,
   ``checks_level_figures.rst`` and ``checks_own_checks.rst``: the project's
   own checks and the bad inputs that each was seen to fail on.
+* ``signoff_pass.rst``: the weight-and-sum rebuilt at the frozen RTL and its
+  ECO (run W12), the top's grid, tree and GDS fixes (run P4), the views
+  rebuilt from sign-off's parasitics (run P5), and the whole sign-off runs that
+  pass at every level, with the pictures
+  ``dbf_wsum_route.png`` and ``dbf_top_route.png``.
 * ``mutant_survivors.rst``: why the remaining mutants change no port.

@@ -128,6 +128,28 @@ failed::
 That sign-off netlist named a few RVT buffers, so the flat sessions read the
 RVT views as well as the LVT and SLVT ones.
 
+Signed-off levels
+-----------------
+
+On the databases that passed sign-off (tile run T7, weight-and-sum run W12,
+top run P5), with each level's netlist and parasitics from its whole sign-off
+run, ``make flat-timing CHECKS_JOBS=6`` passes in every mode at both corners
+(266 s)::
+
+  mode   corner boundary setup WNS      TNS  hold WNS  overall setup WNS      TNS  hold WNS  (ps)
+  func   SS                  288.4      0.0      32.4               21.5      0.0      13.2  PASS (498 boundary endpoints, 92 s)
+  func   FF                  494.1      0.0      17.7              236.1      0.0       1.0  PASS (498 boundary endpoints, 89 s)
+  mbist  SS                  288.4      0.0      32.4               21.5      0.0      13.2  PASS (502 boundary endpoints, 90 s)
+  mbist  FF                  494.1      0.0      17.7              236.1      0.0       1.0  PASS (502 boundary endpoints, 88 s)
+  shift  SS                 3399.4      0.0      32.4              894.4      0.0      13.2  PASS (502 boundary endpoints, 86 s)
+  shift  FF                 3605.1      0.0      17.7             1449.1      0.0       1.0  PASS (502 boundary endpoints, 86 s)
+  FLAT TIMING PASS (266 s)
+
+The run before it, on top run P4, failed with -39.0 ps of boundary hold at
+SS, which led to the views being rebuilt from sign-off's parasitics (run
+record "Sign-off at every level"). The overall hold of +1.0 ps at FF lies
+inside a partition, 0.3 ps below the weight-and-sum's own sign-off figure.
+
 Damaged parasitics
 ------------------
 

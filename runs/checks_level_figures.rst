@@ -100,6 +100,30 @@ boundary registers far apart::
 The tile's parasitics were estimated from placement there too, and the weight-
 and-sum's came from its sign-off extraction for the flat sessions.
 
+Signed-off levels
+-----------------
+
+On the databases that passed sign-off (tile run T7, weight-and-sum run W12,
+top run P5), every level read with its sign-off parasitics, ``make
+level-figures`` fails on two clock figures (200 s)::
+
+  level_figures: PASS all levels SLVT share: 0.5% of 118434 cells, target at most 32%
+  level_figures: PASS placed cells: 118434 (4 x 18218 + 40352 + 5210), target about 114000 (within 15%)
+  level_figures: PASS macro paths into the macros, func SS: 400.8 ps (write.write_data[18]$_SDFF_PN0_/QN to g_history[1].ram.macro/wdata_in[50]), target at least 40 ps
+  level_figures: PASS macro paths into the macros, func FF: 580.6 ps (write.write_lower$_DFF_P_/QN to g_history[2].ram.macro/wmask_in[0]), target at least 40 ps
+  level_figures: PASS buffers in the fan-in of the macro inputs: 129 of 335 cells in a tile, target at most 1420
+  level_figures: PASS macro clock lead over the launching registers, SS: 35.3 to 52.4 ps on 568 pins, macro clock insertion 146.3 to 159.5 ps, target about 50 ps (35 to 65) on every pin
+  level_figures: FAIL macro clock lead over the launching registers, FF: 24.5 to 36.9 ps on 568 pins, macro clock insertion 79.7 to 89.3 ps, target about 50 ps (35 to 65) on every pin
+  level_figures: FAIL clock skew between boundary registers, SS: 57.7 ps, insertion 567.9 to 635.1 ps, target at most 30 ps
+  level_figures: PASS clock skew between boundary registers, FF: 28.1 ps, insertion 326.6 to 376.9 ps, target at most 30 ps
+  LEVEL FIGURES FAIL (2 figures failed, 0 problems, 200 s)
+
+Utilization is 58.5% in the tile and 66.4% in the weight-and-sum after
+routing, against 55.8% and 61.7% at the floorplan, and the SLVT share is 0.2%,
+1.0% and 0.2% at the three levels. Both failures are listed in
+``signoff/pending``. The run before, on top run P4, read 133.1 ps of boundary
+skew at SS and 59.0 ps at FF.
+
 Damaged flavours
 ----------------
 
