@@ -153,8 +153,13 @@ must be generated from the final netlist.
 Hand-off views
 --------------
 
-These views are produced by the flow from a clean checkout. Which of them
-exist so far is stated in the README.
+These views are produced by the flow from a clean checkout. ``make
+handoff``, after ``make signoff``, collects them in ``build/handoff``: the
+merged GDS, the top's abstract and its timing model at each corner (written
+one corner a session, with no driving cell on the ports), every level's final
+netlist and sign-off parasitics, and the top's constraints resolved for each
+mode. The partitions' own abstracts and timing models are those that the top
+is built on. Which views exist so far is stated in the README.
 
 ==================  ======================================================  =====================
 View                Contents                                                Per
@@ -166,6 +171,6 @@ Liberty             timing and power views                                  leve
 netlist             final netlist with the scan chains                      level
 SPEF                extracted parasitics                                    level and corner
 SDC                 constraints                                             mode (func, mbist,
-                                                                            shift)
+                                                                               shift)
 partition budgets   port delays of the partitions                           partition
 ==================  ======================================================  =====================

@@ -222,3 +222,36 @@ final-dbf_top: $(TOP_BUILD)/6_final.odb
 gds-dbf_top: $(TOP_BUILD)/6_final.gds
 
 .PHONY: synth-dbf_top floorplan-dbf_top pdn-dbf_top place-dbf_top cts-dbf_top grt-dbf_top route-dbf_top final-dbf_top gds-dbf_top route-image-dbf_top timing-dbf_top image-dbf_top check-floorplan
+
+# Hand-off to chip integration: the merged GDS, the top's abstract and timing
+# model at each corner, every level's final netlist and sign-off parasitics,
+# and the top's constraints resolved for each mode. It reads the sign-off
+# runs, so it follows make signoff.
+HANDOFF = build/handoff
+HANDOFF_PARASITICS = $(foreach level,dbf_tile dbf_wsum dbf_top,$(ABSTRACT_PARASITICS)/$(level)/parasitics/SS.spef)
+
+handoff: $(TOP_BUILD)/6_final.gds
+	@for spef in $(HANDOFF_PARASITICS); do \
+	  [ -f $$spef ] || { echo "handoff: $$spef is missing; run make signoff first"; exit 1; }; \
+	done
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
+	@cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/dbf_top.gds
+	@for level in dbf_tile dbf_wsum dbf_top; do \
+	  cp $(FLOW_BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $(ABSTRACT_PARASITICS)/$$level/parasitics/SS.spef $(HANDOFF)/$$level.spef; \
+	done
+	@for corner in ss ff tt; do \
+	  echo "flow: dbf_top hand-off model, corner $$corner"; \
+	  cd $(CURDIR) && $(top_env) CORNERS=$$corner STEP=model ODB=$(TOP_BUILD)/6_final.odb HANDOFF_DIR=$(HANDOFF) \
+	    SPEF=$(ABSTRACT_PARASITICS)/dbf_top/parasitics/SS.spef $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) \
+	    -exit flow/handoff.tcl > $(HANDOFF)/logs/model_$$corner.log 2>&1 || { tail -n 30 $(HANDOFF)/logs/model_$$corner.log; exit 1; }; \
+	done
+	@for mode in func mbist shift; do \
+	  echo "flow: dbf_top hand-off constraints, mode $$mode"; \
+	  cd $(CURDIR) && $(top_env) CORNERS=ss SIGNOFF_MODE=$$mode STEP=sdc ODB=$(TOP_BUILD)/6_final.odb HANDOFF_DIR=$(HANDOFF) \
+	    $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) \
+	    -exit flow/handoff.tcl > $(HANDOFF)/logs/sdc_$$mode.log 2>&1 || { tail -n 30 $(HANDOFF)/logs/sdc_$$mode.log; exit 1; }; \
+	done
+	@ls $(HANDOFF)
+
+.PHONY: handoff

@@ -72,6 +72,8 @@ Closed:
   to GDS at every level, with scan chains stitched by location.
 - Whole sign-off runs that pass at all three levels, recorded in
   `runs/signoff.csv`.
+- Hand-off views (`make handoff`), written once from the signed-off
+  databases.
 - The project's own checks on the signed-off databases: scan shift through
   all 34 chains, flat timing, reset simulation and floorplan pass.
 
@@ -124,6 +126,12 @@ sign-off parasitics, runs `signoff` on the top, then the project's own checks
 floorplan), and fails at the end if any of them failed. It takes hours; it
 has not yet been run end to end from a clean checkout (each stage was run on
 its own).
+
+`make handoff`, after `make signoff`, collects the views for chip integration
+in `build/handoff` (integration notes, Hand-off views): the merged GDS, the
+top's LEF and its Liberty timing model at SS, TT and FF, every level's final
+netlist and sign-off SPEF, and the top's SDC for each mode. The Liberty
+models carry timing only, no power.
 
 Other targets: `make model`, `make cases`, `make place-dbf_tile` (and
 `synth-`, `floorplan-`, `pdn-` for each level), `make place-dbf_top`, which
