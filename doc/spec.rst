@@ -527,8 +527,13 @@ registers of a boundary path), OCV on the clock paths that the two ends do not
 share (about 25 ps), and the error of the partitions' timing views. Skew and
 OCV leave about 9 ps for the views. They are therefore written from the routed
 partitions without a driving cell on the clock port, which alone would add
-25 ps to every arc, and one corner a session. The flat timing run across both
-levels with extracted parasitics is the final judge. Every partition port
+25 ps to every arc, and one corner a session, on the partition's sign-off
+parasitics read as SPEF (timed straight after an extraction in the same
+session, the clock nets carried about a third of their wire capacitance).
+They are still timed from an ideal clock edge at the pin, while the top's
+trunk delivers about 52 ps of slew at SS (77 ps at the weight-and-sum), so
+the measured boundary skew at SS is 57.7 ps, not 30. The flat timing run across
+both levels with extracted parasitics is the final judge. Every partition port
 gets the delays that follow from the 150 ps.
 
 =====================  =========  =========
