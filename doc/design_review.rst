@@ -120,8 +120,9 @@ specification, and the run that covers it.
      - Each partition keeps 150 ps, the top route gets at most 500 ps, and at
        least 60 ps is held back. Views are written from routed partitions
        without a driving cell on the clock port, one corner a session.
-     - flat timing across both levels in every mode and corner: run, and
-       missing until the top's tree is balanced (listed as a miss)
+     - flat timing across both levels in every mode and corner with
+       sign-off's parasitics: passes (boundary hold +32.4 ps at SS, +17.7 ps
+       at FF); the boundary clock skew is 57.7 ps at SS (listed as a miss)
    * - R11
      - A Horner chain cannot be prepared from mu alone. It needs about 11
        cycles and leaves 1 cycle of the latency limit.
