@@ -17,7 +17,7 @@ the weight-and-sum and the assembled top, in every mode at SS, TT and FF, with
 the partitions' GDS merged into the top's. Flat timing across all levels
 passes too. The RTL is frozen, and the outline is fixed. Two clock figures that
 `signoff` does not measure still miss their targets (below and in
-`signoff/pending`), so the work of the first full pass is not closed.
+`signoff/pending`), so the design is not closed.
 
 ## Targets and results
 
