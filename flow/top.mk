@@ -7,7 +7,7 @@
 
 TOP_BUILD = $(FLOW_BUILD)/dbf_top
 ABSTRACT_BUILD = $(FLOW_BUILD)/abstract
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 
 # Partition views come from this stage of each partition's flow
 ABSTRACT_SOURCE ?= 6_final

@@ -169,12 +169,36 @@ flows' own final reports still time straight after extraction, so their
 figures are off from sign-off's (the weight-and-sum's final report reads -2.7
 ps of hold where sign-off reads +1.3 ps) and are not used.
 
+Clean rebuild
+-------------
+
+``make -j2 signoff TOP_THREADS=6`` in a fresh clone at commit 851f561, with an
+empty build folder, rebuilt every level and ran every sign-off and own check
+in 75 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dbf_wsum: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS dbf_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+   SCAN SHIFT PASS (268 s)
+   FLAT TIMING PASS (226 s)
+   LEVEL FIGURES FAIL (2 figures failed, 0 problems, 165 s)
+   RESET XCHECK PASS
+   check_floorplan: 0 failed
+
+``lock`` is not applicable there, since a clone outside the project's folder
+has no locked copy to compare with. The weight-and-sum and the top came out
+with the same figures as runs W12 and P5 (the same 129 ECO swaps, setup +90.3
+ps at the top); the tile had 18,222 cells against 18,218. The level figures
+fail on the two clock figures listed in ``signoff/pending``.
+
 Not done
 --------
 
-The tile was not run again; its pass (run T7) is on the same GDS and RTL,
-which the top's ``levels`` check confirmed. The frozen outline was set in the
-flow after these runs. It gives a byte-identical tile floorplan, but every
-partition stage's settings now differ, so ``make`` in this build folder would
-rebuild both partitions; the figures here are from the databases built before
-that change.
+In the main build folder the tile was not run again; its pass (run T7) is on
+the same GDS and RTL, which the top's ``levels`` check confirmed. The frozen
+outline was set in the flow after runs W12 and P5; it gives a byte-identical
+tile floorplan, and the clean rebuild above ran with it. The weight-and-sum's
+slack stays small (+6.6 ps setup, +1.3 ps hold), and the tile's macro clock
+lead and the boundary skew were not worked on.

@@ -95,8 +95,9 @@ Known weaknesses:
   ps). Its ECO reads the platform's extraction, which put one input path 4.4
   ps better for hold than sign-off does, so it swaps with 8 ps of margin.
 - The Makefile's partition settings now fix the outline, so a `make` in a
-  build folder from before that change runs the partition flows again; the
-  tile's floorplan was checked to come out byte for byte the same.
+  build folder from before that change runs the partition flows again. The
+  clean rebuild gave a tile of 18,222 cells against the signed-off 18,218, and
+  the same verdicts.
 - The surviving mutants are argued in `runs/mutant_survivors.rst`, not
   proved, to change no port under any input that the interface allows.
 
@@ -123,9 +124,11 @@ and the flow's settings to the floorplan targets.
 `signoff` on each, builds the top on views that read the partitions'
 sign-off parasitics, runs `signoff` on the top, then the project's own checks
 (`make own-checks`: scan shift, flat timing, level figures, reset simulation,
-floorplan), and fails at the end if any of them failed. It takes hours; it
-has not yet been run end to end from a clean checkout (each stage was run on
-its own).
+floorplan), and fails at the end if any of them failed. From a clean clone
+at commit 851f561, `make -j2 signoff` took 75 minutes and gave SIGNOFF PASS at
+all three levels with the figures above, and every own check passed but the
+level figures, on the two misses listed below. The top is built on 6 threads
+(`TOP_THREADS`), as for run P5.
 
 `make handoff`, after `make signoff`, collects the views for chip integration
 in `build/handoff` (integration notes, Hand-off views): the merged GDS, the
