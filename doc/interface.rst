@@ -66,10 +66,10 @@ Port                   Width  Dir  Use
 ``cfg_bank``           1      in   bank written, or bank copied from
 ``cfg_copy``           1      in   copy bank ``cfg_bank`` into the other bank
 ``bist_active``        1      in   MBIST owns the macros
-``bist_write``         1      in   MBIST write in this cycle
+``bist_write``         2      in   MBIST write in this cycle, upper and lower half
 ``bist_read``          1      in   MBIST read in this cycle
 ``bist_addr``          6      in   MBIST word address
-``bist_invert``        1      in   data is the inverted background
+``bist_invert``        2      in   upper and lower half are the inverted background
 ``bist_checker``       1      in   background is the checkerboard, else solid
 ``bist_fail``          4      out  sticky compare fail, one bit per bank
 ``y_valid``            1      out  interpolated sample valid
@@ -405,12 +405,30 @@ like any sample outside a frame.
 Memory self-test
 ----------------
 
-One controller at the top tests all 16 history macros at speed with March C-
-(w0; up r0, w1; up r1, w0; down r0, w1; down r1, w0; r0), first with a solid
+One controller at the top tests all 16 history macros at speed. On each
+background it runs March C- (w0; up r0, w1; up r1, w0; down r0, w1; down r1,
+w0; up r0) and then a pass over the write mask, first with a solid
 background (all zeros) and then with a checkerboard (0x5555... in even words,
-0xAAAA... in odd words). The last element (r0) runs upward, so the last word
-read is word 63. A read and a write are never made to one word in the same
-cycle, and every word of all 16 macros is tested in parallel.
+0xAAAA... in odd words). The mask pass has two elements, both upward:
+
+===========  ==========================================================
+Element      Operations on each word, in order
+===========  ==========================================================
+lower half   write 1 with only the lower 32 mask pins enabled, read the
+             whole word (upper half 0, lower half 1), write 0 with only
+             the lower mask pins enabled
+upper half   write 1 with only the upper 32 mask pins enabled, read the
+             whole word (upper half 1, lower half 0)
+===========  ==========================================================
+
+Here 0 is the background and 1 its inverse. A half write drives the
+inverted background on all 64 data pins, so every mask pin is seen enabled
+(its bit must change) and disabled (its bit must hold while the data pin
+differs) on every macro. A mask pin that is stuck enabled in the lower half
+is found by the read of the upper-half element, and one that is stuck
+disabled by the reads of March C-. The last word read is word 63. A read
+and a write are never made to one word in the same cycle, and every word of
+all 16 macros is tested in parallel.
 
 ==============================================  ==============================================
 Event                                           Outcome
@@ -419,17 +437,17 @@ Event                                           Outcome
 controller idle                                 from then until the next reset
 ``mbist_start`` while running or done           ignored
 ``mbist_start`` during reset                    ignored
-run finished                                    ``mbist_done`` is high from edge t + 1299 on,
+run finished                                    ``mbist_done`` is high from edge t + 1939 on,
                                                 after the last compare has returned
 fault found                                     ``mbist_fail`` high together with
                                                 ``mbist_done``, and it stays high
 ==============================================  ==============================================
 
 If ``mbist_start`` is accepted at edge t, the last beam sample that can be
-taken is the one at edge t + 2. The run takes 1,280 single operations (March
-C- on 64 words and two backgrounds, one read or write a cycle), and with the
-command and return stages and a margin of 8 edges ``mbist_done`` is first
-seen high at edge t + 1299.
+taken is the one at edge t + 2. The run takes 1,920 single operations (on 64
+words and two backgrounds, 10 operations a word for March C- and 5 for the
+mask pass, one read or write a cycle), and with the command and return stages
+and a margin of 8 edges ``mbist_done`` is first seen high at edge t + 1939.
 
 Both outputs are low from reset until the end of the run, and they keep
 their values until the next reset. The history content is lost, so a reset

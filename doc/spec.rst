@@ -302,29 +302,40 @@ Memory BIST
 -----------
 
 One controller in the top's west region runs March C- (10 operations a word,
-one read or one write an edge) with a solid and a checkerboard background on
-all 16 macros in parallel at 1.125 GHz. It sends each tile a narrow command through equal register stages
+one read or one write an edge) and a mask pass (5 operations a word) with a
+solid and a checkerboard background on all 16 macros in parallel at
+1.125 GHz. It sends each tile a narrow command through equal register stages
 in the channel.
 
 =====================  =====  =======================================================
 Tile port              Width  Use
 =====================  =====  =======================================================
 ``bist_active``        1      MBIST owns the macros (collar select)
-``bist_write``         1      write in this cycle
+``bist_write``         2      write in this cycle, upper and lower half enable
 ``bist_read``          1      read in this cycle
 ``bist_addr``          6      word address
-``bist_invert``        1      data is the inverted background
+``bist_invert``        2      upper and lower half are the inverted background
 ``bist_checker``       1      background is the checkerboard
 ``bist_fail``          4      sticky compare fail, one bit per bank (out)
 =====================  =====  =======================================================
 
-The collars in the tile expand the background to 64 bits. The compare follows
-the functional capture registers, and a sticky fail bit per macro returns to
-the top. ``mbist_done`` rises only after the compare of the last read (word
-63 in the final r0 element) has come back, and ``mbist_fail`` is the OR of
-the 16 fail bits. Each background takes 640 edges and both take 1,280. With
-the command and return stages and a margin of 8 edges, ``mbist_done`` is
-first seen 1,299 edges after the start. The beam output
+The collars in the tile expand the background to 64 bits, each half with
+its own polarity, and in a test the mask pins take the two write bits in
+place of constant ones, so each macro input still has exactly one collar
+mux. The mask pass writes one half of each word with the inverted background
+on all data pins and reads the whole word back, so a mask pin stuck enabled
+changes the half that must hold (the interface specification gives the
+operations). March C- alone could not see such a fault, because every one
+of its writes enables the whole word, and in use it would corrupt one bit of
+sample n at every write of sample n + 4.
+
+The compare follows the functional capture registers, and a sticky fail bit
+per macro returns to the top. ``mbist_done`` rises only after the compare of
+the last read (word 63 in the upper-half element of the mask pass) has come
+back, and ``mbist_fail`` is the OR of the 16 fail bits. Each background
+takes 960 edges (640 for March C- and 320 for the mask pass) and both take
+1,920. With the command and return stages and a margin of 8 edges,
+``mbist_done`` is first seen 1,939 edges after the start. The beam output
 stays invalid from the start of a run, and a reset is needed before
 functional use.
 

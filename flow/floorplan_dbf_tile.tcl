@@ -43,7 +43,7 @@ place_pins_along [ports_matching elem_tvalid elem_tid* elem_tdata*] south \
 # North edge, west to east: test, MBIST, reset and offsets, clock, phase
 place_pins_along [ports_matching scan_en scan_in* scan_out*] north \
   [expr {0.02 * $width}] [expr {0.14 * $width}]
-place_pins_along [ports_matching bist_active bist_read bist_write bist_invert bist_checker bist_addr*] north \
+place_pins_along [ports_matching bist_active bist_read bist_write* bist_invert* bist_checker bist_addr*] north \
   [expr {0.16 * $width}] [expr {0.27 * $width}]
 place_pins_along [ports_matching rst_n cfg_wr cfg_bank cfg_copy cfg_addr* cfg_data*] north \
   [expr {0.29 * $width}] [expr {0.44 * $width}]

@@ -1,6 +1,6 @@
 // One history bank: the 64x64 macro with its MBIST collar, write clock gate and capture register.
 // Every macro input has exactly one 2:1 collar mux, selected by the registered bist_active, between
-// its launch register and the pin. The read data go straight into the capture register, which
+// its launch register and the pin. In a test the mask pins take the command's two half enables. The read data go straight into the capture register, which
 // serves the window and the MBIST compare alike.
 module dbf_history_ram (
   input  logic        clk,
@@ -17,10 +17,11 @@ module dbf_history_ram (
 
   input  logic        bist_active,
   input  logic        bist_write,
+  input  logic [1:0]  bist_write_half,
   input  logic        bist_read,
   input  logic [5:0]  bist_address,
-  input  logic        bist_pattern_even,
-  input  logic        bist_pattern_odd,
+  input  logic [1:0]  bist_pattern_even,
+  input  logic [1:0]  bist_pattern_odd,
 
   output logic [63:0] read_data
 );
@@ -37,11 +38,11 @@ module dbf_history_ram (
   logic        write_clock;
 
   // Collar
-  assign bist_data   = {32{bist_pattern_odd, bist_pattern_even}};
+  assign bist_data   = {{16{bist_pattern_odd[1], bist_pattern_even[1]}}, {16{bist_pattern_odd[0], bist_pattern_even[0]}}};
   assign macro_wen   = bist_active ? bist_write : write_enable;
   assign macro_waddr = bist_active ? bist_address : write_address;
   assign macro_wdata = bist_active ? bist_data : {write_data, write_data};
-  assign macro_wmask = bist_active ? {64{1'b1}} : {{32{write_upper}}, {32{write_lower}}};
+  assign macro_wmask = bist_active ? {{32{bist_write_half[1]}}, {32{bist_write_half[0]}}} : {{32{write_upper}}, {32{write_lower}}};
   assign macro_ren   = bist_active ? bist_read : read_enable;
   assign macro_raddr = bist_active ? bist_address : read_address;
 

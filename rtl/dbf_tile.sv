@@ -25,10 +25,10 @@ module dbf_tile #(
   input  logic        cfg_copy,
 
   input  logic        bist_active,
-  input  logic        bist_write,
+  input  logic [1:0]  bist_write,
   input  logic        bist_read,
   input  logic [5:0]  bist_addr,
-  input  logic        bist_invert,
+  input  logic [1:0]  bist_invert,
   input  logic        bist_checker,
   output logic [3:0]  bist_fail,
 
@@ -87,10 +87,11 @@ module dbf_tile #(
 
   logic                            bist_active_q;
   logic                            bist_write_q;
+  logic [1:0]                      bist_write_half_q;
   logic                            bist_read_q;
   logic [5:0]                      bist_address_q;
-  logic                            bist_pattern_even;
-  logic                            bist_pattern_odd;
+  logic [1:0]                      bist_pattern_even;
+  logic [1:0]                      bist_pattern_odd;
 
   logic [TAPS-1:0][31:0]           tap;
   logic [INTERP_ORDER:0][15:0]     tap_i;
@@ -212,6 +213,7 @@ module dbf_tile #(
       .read_address      (read_address[bank]),
       .bist_active       (bist_active_q),
       .bist_write        (bist_write_q),
+      .bist_write_half   (bist_write_half_q),
       .bist_read         (bist_read_q),
       .bist_address      (bist_address_q),
       .bist_pattern_even (bist_pattern_even),
@@ -233,6 +235,7 @@ module dbf_tile #(
     .read_data    (read_data),
     .active       (bist_active_q),
     .write        (bist_write_q),
+    .write_half   (bist_write_half_q),
     .read         (bist_read_q),
     .address      (bist_address_q),
     .pattern_even (bist_pattern_even),

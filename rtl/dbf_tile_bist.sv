@@ -1,37 +1,40 @@
 // MBIST command registers and compare of the tile's four history banks.
 // The command registers drive the collars directly, so a read registered at edge c reaches the
-// macros at c + 1 and the capture registers at c + 2. The expected background travels beside it
-// and each bank's sticky fail bit is updated at c + 3.
+// macros at c + 1 and the capture registers at c + 2. The expected word travels beside it and
+// each bank's sticky fail bit is updated at c + 3. The two write bits enable the upper and lower
+// halves of the word, and the two invert bits give each half its own background polarity, so
+// the mask pass can write one half while the other holds.
 module dbf_tile_bist (
   input  logic            clk,
   input  logic            reset_active,
 
   input  logic            bist_active,
-  input  logic            bist_write,
+  input  logic [1:0]      bist_write,
   input  logic            bist_read,
   input  logic [5:0]      bist_addr,
-  input  logic            bist_invert,
+  input  logic [1:0]      bist_invert,
   input  logic            bist_checker,
 
   input  logic [3:0][63:0] read_data,
 
   output logic            active,
   output logic            write,
+  output logic [1:0]      write_half,
   output logic            read,
   output logic [5:0]      address,
-  output logic            pattern_even,
-  output logic            pattern_odd,
+  output logic [1:0]      pattern_even,
+  output logic [1:0]      pattern_odd,
   output logic [3:0]      bist_fail
 );
 
-  logic        inverted;
+  logic [1:0]  inverted;
   logic        checkerboard;
   logic        compare_1;
   logic        compare_2;
-  logic        expected_even_1;
-  logic        expected_odd_1;
-  logic        expected_even_2;
-  logic        expected_odd_2;
+  logic [1:0]  expected_even_1;
+  logic [1:0]  expected_odd_1;
+  logic [1:0]  expected_even_2;
+  logic [1:0]  expected_odd_2;
   logic [63:0] expected;
 
   // Command registers
@@ -39,13 +42,15 @@ module dbf_tile_bist (
     if (reset_active) begin
       active <= 1'b0;
       write <= 1'b0;
+      write_half <= 2'b00;
       read <= 1'b0;
       address <= 6'd0;
-      inverted <= 1'b0;
+      inverted <= 2'b00;
       checkerboard <= 1'b0;
     end else begin
       active <= bist_active;
-      write <= bist_write;
+      write <= |bist_write;
+      write_half <= bist_write;
       read <= bist_read;
       address <= bist_addr;
       inverted <= bist_invert;
@@ -53,9 +58,10 @@ module dbf_tile_bist (
     end
   end
 
-  // Background: checkerboard 0x5555... in even words and 0xAAAA... in odd words, else solid zero
-  assign pattern_even = (checkerboard && !address[0]) ^ inverted;
-  assign pattern_odd = (checkerboard && address[0]) ^ inverted;
+  // Background: checkerboard 0x5555... in even words and 0xAAAA... in odd words, else solid zero,
+  // each half inverted on its own
+  assign pattern_even = {2{checkerboard && !address[0]}} ^ inverted;
+  assign pattern_odd = {2{checkerboard && address[0]}} ^ inverted;
 
   // Expected data beside the read
   always_ff @(posedge clk) begin
@@ -75,7 +81,7 @@ module dbf_tile_bist (
     expected_odd_2 <= expected_odd_1;
   end
 
-  assign expected = {32{expected_odd_2, expected_even_2}};
+  assign expected = {{16{expected_odd_2[1], expected_even_2[1]}}, {16{expected_odd_2[0], expected_even_2[0]}}};
 
   // Sticky fail bits
   for (genvar bank = 0; bank < 4; bank++) begin : g_fail

@@ -128,10 +128,10 @@ module dbf_top (
 
   // MBIST controller
   logic        bist_active;
-  logic        bist_write;
+  logic [1:0]  bist_write;
   logic        bist_read;
   logic [5:0]  bist_addr;
-  logic        bist_invert;
+  logic [1:0]  bist_invert;
   logic        bist_checker;
   logic        mbist_started;
   logic [15:0] fail_bits;
@@ -164,10 +164,10 @@ module dbf_top (
   logic        tile_cfg_bank      [4];
   logic        tile_cfg_copy      [4];
   logic        tile_bist_active   [4];
-  logic        tile_bist_write    [4];
+  logic [1:0]  tile_bist_write    [4];
   logic        tile_bist_read     [4];
   logic [5:0]  tile_bist_addr     [4];
-  logic        tile_bist_invert   [4];
+  logic [1:0]  tile_bist_invert   [4];
   logic        tile_bist_checker  [4];
   logic [3:0]  tile_bist_fail     [4];
   logic        tile_y_valid       [4];
@@ -210,14 +210,14 @@ module dbf_top (
     );
 
     // MBIST command: two stages after the controller's command register
-    dbf_pipe #(.WIDTH(3), .DEPTH(2), .RESET(1'b1)) u_bist_control (
+    dbf_pipe #(.WIDTH(4), .DEPTH(2), .RESET(1'b1)) u_bist_control (
       .clk     (clk),
       .reset_n (reset_n),
       .d       ({bist_active, bist_write, bist_read}),
       .q       ({tile_bist_active[k], tile_bist_write[k], tile_bist_read[k]})
     );
 
-    dbf_pipe #(.WIDTH(8), .DEPTH(2), .RESET(1'b0)) u_bist_data (
+    dbf_pipe #(.WIDTH(9), .DEPTH(2), .RESET(1'b0)) u_bist_data (
       .clk     (clk),
       .reset_n (reset_n),
       .d       ({bist_addr, bist_invert, bist_checker}),

@@ -21,3 +21,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline fixed at RTL freeze: die 84.888 by 71.280 um
+[[goal]]
+figure = "die_area_um2"
+min = 6045.0
+max = 6056.0

@@ -65,3 +65,9 @@ max = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 32
+
+# outline fixed at RTL freeze: die 359.964 by 120.420 um, about 3:1
+[[goal]]
+figure = "die_area_um2"
+min = 43320.0
+max = 43370.0

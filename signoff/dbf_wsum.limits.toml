@@ -21,3 +21,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline fixed at RTL freeze: die 237.006 by 34.020 um
+[[goal]]
+figure = "die_area_um2"
+min = 8056.0
+max = 8068.0
