@@ -4,15 +4,11 @@ read_db $out/4_place.odb
 set_layers
 read_constraints
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # The tree is routed on M4 to M6, so it is estimated at M5's resistance rather
 # than the platform's 51 ohm/um for clock wires.
 set_wire_rc -clock -layer M5
-
-# Late arrival at a pin, at the slow corner
-proc late_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
 
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -25,11 +21,10 @@ proc iterm_location {iterm} {
 
 # Macro clocks off the tree. The builder would give the history macros a tree
 # of their own, clocked apart from the registers, so each clock pin (for wclk,
-# its write gate's clock input) is taken off now and hung on the register tree
-# below, about 50 ps ahead of the registers that launch the macro's inputs.
-# Those registers are found now, while the macro is still clocked.
+# its write gate's clock input) is taken off now and put on an early branch
+# below. The registers that launch the macro's inputs are found now, while the
+# macro is still clocked.
 set macro_clock_pins {rclk wclk}
-set macro_lead 50.0
 set hung {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -81,79 +76,86 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Nets of the built tree, root first
-set clock_net [[$block findBTerm clk] getNet]
-set tree_nets [list $clock_net]
-for {set index 0} {$index < [llength $tree_nets]} {incr index} {
-  foreach iterm [[lindex $tree_nets $index] getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [$master getName]]} {
-      set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend tree_nets [$output getNet]
-      }
-    }
-  }
+# Arrival at a pin at one corner, midway between early and late
+proc corner_arrival {pin corner} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+  return [sta::time_sta_ui [dict get $times clk $corner]]
 }
 
-# Tree net below the root whose driver arrives closest to a target, wire
-# length counted against it at 0.2 ps/um so that a near net wins a tie
-proc closest_tree_net {target location} {
-  global tree_nets block
-  set dbu [$block getDbUnitsPerMicron]
-  set best ""
-  set best_cost 0
-  foreach net [lrange $tree_nets 1 end] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    set place [iterm_location $driver]
-    set distance [expr {(abs([lindex $place 0] - [lindex $location 0]) + abs([lindex $place 1] - [lindex $location 1])) / double($dbu)}]
-    set cost [expr {abs([late_arrival [iterm_name $driver]] - $target) + 0.2 * $distance}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
+# Early branch for the macro clocks. A lead made of clock delay shrinks at FF,
+# so the macros are not hung on the register tree: they take a branch of their
+# own from the clock port, and the register tree gets delay buffers at its
+# root until every macro pin leads its launch registers by the target at FF.
+# A buffer beside each macro pin keeps its load off the branch.
+if {[llength $hung]} {
+  set macro_lead_ff 55.0
+  set port_net [[$block findBTerm clk] getNet]
+  set register_roots {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend register_roots $iterm
     }
   }
-  return $best
-}
+  set branch_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+  set branch [odb::dbInst_create $block $branch_master macro_clock_root]
+  $branch setLocation {*}[iterm_location [lindex $register_roots 0]]
+  $branch setPlacementStatus PLACED
+  [$branch findITerm A] connect $port_net
+  set branch_net [odb::dbNet_create $block macro_clock]
+  $branch_net setSigType CLOCK
+  [$branch findITerm Y] connect $branch_net
 
-# Macro clocks on the register tree. Each pin gets a buffer of its own beside
-# it, so that its load stays off the tree; the buffer's input goes to the tree
-# net that arrives closest to the launch registers' mean late arrival less the
-# lead and the delay after that net. The delay is guessed first (the buffer,
-# and the write gate) and then measured, and the net chosen again up to twice.
-set macro_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-foreach entry $hung {
-  lassign $entry inst pin_name moved launch
-  set macro [$inst getName]
-  set arrivals [lmap pin $launch {late_arrival $pin}]
-  set launch_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  set target [expr {$launch_mean - $macro_lead}]
-  set buffer_name "[$inst getName]_${pin_name}_buffer"
-  set buffer [odb::dbInst_create $block $macro_buffer_master $buffer_name]
-  $buffer setLocation {*}[iterm_location $moved]
-  $buffer setPlacementStatus PLACED
-  set buffer_net [odb::dbNet_create $block "[$inst getName]_${pin_name}_tree"]
-  $buffer_net setSigType CLOCK
-  [$buffer findITerm Y] connect $buffer_net
-  $moved connect $buffer_net
-  set after [expr {$moved eq [$inst findITerm $pin_name] ? 20.0 : 60.0}]
-  for {set round 0} {$round < 3} {incr round} {
-    set net [closest_tree_net [expr {$target - $after}] [iterm_location $moved]]
-    [$buffer findITerm A] connect $net
+  set macro_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+  foreach entry $hung {
+    lassign $entry inst pin_name moved launch
+    set buffer [odb::dbInst_create $block $macro_buffer_master "[$inst getName]_${pin_name}_buffer"]
+    $buffer setLocation {*}[iterm_location $moved]
+    $buffer setPlacementStatus PLACED
+    set buffer_net [odb::dbNet_create $block "[$inst getName]_${pin_name}_tree"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm Y] connect $buffer_net
+    $moved connect $buffer_net
+    [$buffer findITerm A] connect $branch_net
+  }
+
+  # Lead at FF: the earliest launch register after the macro pin
+  proc lowest_lead {} {
+    global hung
     estimate_parasitics -placement
-    set arrival [late_arrival "$macro/$pin_name"]
-    if {abs($arrival - $target) < 8.0 || $round == 2} {
-      break
+    sta::worst_slack_cmd max
+    set lowest ""
+    foreach entry $hung {
+      lassign $entry inst pin_name moved launch
+      set macro_arrival [corner_arrival "[$inst getName]/$pin_name" ff]
+      set first [tcl::mathfunc::min {*}[lmap pin $launch {corner_arrival $pin ff}]]
+      set lead [expr {$first - $macro_arrival}]
+      if {$lowest eq "" || $lead < $lowest} {
+        set lowest $lead
+      }
     }
-    set after [expr {$arrival - [late_arrival "$buffer_name/A"]}]
-    [$buffer findITerm A] disconnect
+    return $lowest
   }
-  puts [format "cts: %s/%s on %s, arrival %.1f ps, launch registers %d at %.1f ps mean, lead %.1f ps" \
-    $macro $pin_name [$net getName] $arrival [llength $launch] $launch_mean [expr {$launch_mean - $arrival}]]
+
+  set delay_master [lindex $clock_buffers 1]
+  set lead [lowest_lead]
+  puts [format "cts: macro branch built, lowest lead at FF %.1f ps" $lead]
+  for {set count 0} {$lead < $macro_lead_ff && $count < 12} {incr count} {
+    set loads [lmap iterm $register_roots {iterm_name $iterm}]
+    lassign [iterm_location [lindex $register_roots 0]] x y
+    insert_buffer -buffer_cell $delay_master -net [$port_net getName] -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name register_clock_delay_$count
+    set register_roots [list [[$block findInst register_clock_delay_$count] findITerm A]]
+    set lead [lowest_lead]
+    puts [format "cts: register tree delay %d, lowest lead at FF %.1f ps" [expr {$count + 1}] $lead]
+  }
+  foreach entry $hung {
+    lassign $entry inst pin_name moved launch
+    set pin "[$inst getName]/$pin_name"
+    set arrivals [lmap corner {ss ff} {corner_arrival $pin $corner}]
+    set leads [lmap corner {ss ff} {expr {[tcl::mathfunc::min {*}[lmap other $launch {corner_arrival $other $corner}]] - [corner_arrival $pin $corner]}}]
+    puts [format "cts: %s on the macro branch, arrival %.1f ps SS %.1f ps FF, lead %.1f ps SS %.1f ps FF" \
+      $pin {*}$arrivals {*}$leads]
+  }
 }
 
 # New buffers legal, then repair against the built tree at both corners. The
