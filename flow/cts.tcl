@@ -144,7 +144,12 @@ if {[llength $hung]} {
     lassign [iterm_location [lindex $register_roots 0]] x y
     insert_buffer -buffer_cell $delay_master -net [$port_net getName] -load_pins $loads \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name register_clock_delay_$count
-    set register_roots [list [[$block findInst register_clock_delay_$count] findITerm A]]
+    set register_roots {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $branch} {
+        lappend register_roots $iterm
+      }
+    }
     set lead [lowest_lead]
     puts [format "cts: register tree delay %d, lowest lead at FF %.1f ps" [expr {$count + 1}] $lead]
   }
