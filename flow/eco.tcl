@@ -1,4 +1,4 @@
-# Metal-only ECO on the routed database: flavour swaps against sign-off's parasitics
+# Metal-only ECO on the routed database: flavour swaps for slew and hold
 source $::env(PROJECT_DIR)/flow/load.tcl
 read_db $out/6_route.odb
 set_layers
@@ -6,20 +6,13 @@ set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
 
-# Sign-off's extraction of this routing, one file a corner, where a sign-off
-# run has left it; a build from a clean checkout has none, and then the
-# platform's rules extract it in a stage of its own. A flavour swap changes no
-# wire, so the parasitics stay valid through the swaps below.
-set signoff_spefs [glob -nocomplain $::env(ECO_PARASITICS)/*.spef]
+# The platform's extraction of this routing, written in a stage of its own, is
+# the one input, so a clean build always picks the same swaps. It reads one
+# input path about 4 ps better for hold than sign-off's extraction, which the
+# hold margin below covers. A flavour swap changes no wire, so the parasitics
+# stay valid through the swaps.
 foreach corner $corners {
-  if {[llength $signoff_spefs] > 0} {
-    read_spef -corner $corner $::env(ECO_PARASITICS)/[dict get $corner_tags $corner].spef
-  } else {
-    read_spef -corner $corner $out/6_route.spef
-  }
-}
-if {![llength $signoff_spefs]} {
-  puts "eco: no sign-off parasitics in $::env(ECO_PARASITICS), read the platform's extraction"
+  read_spef -corner $corner $out/6_route.spef
 }
 
 # A flavour swap keeps the cell's footprint and pins, so that no wire changes

@@ -45,10 +45,16 @@ save_stage 6_final
 write_def $out/6_final.def
 write_verilog -remove_cells [list FILLER* TAPCELL*] $out/6_final.v
 
-# Timing in the flow's mode, from extracted parasitics
+# Timing in the flow's mode, from extracted parasitics. OpenSTA straight after
+# extract_parasitics sees about a third of the wire capacitance, so the
+# extraction is written out and read back before any report.
 set ::clock_tree_built 1
 read_constraints
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/6_final.spef
+foreach corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $out/6_final.spef
+}
 source $::env(PROJECT_DIR)/flow/report.tcl
 report_stage 6_final
 source $::env(PROJECT_DIR)/flow/clock_report.tcl

@@ -22,8 +22,8 @@ FLOW_ROUTE_SLACK_LIMIT ?= 20
 flow_route = ROUTE_SLACK_LIMIT=$(FLOW_ROUTE_SLACK_LIMIT)
 
 # The routed database that fill starts from, and the ECO's settings
-flow_routed = $(if $($(1)_ECO_PARASITICS),6_eco,6_route)
-flow_eco = $(if $($(1)_ECO_PARASITICS),ECO_PARASITICS=$($(1)_ECO_PARASITICS) FLOW_VT='$($(1)_FLOW_VT) RVT')
+flow_routed = $(if $($(1)_ECO),6_eco,6_route)
+flow_eco = $(if $($(1)_ECO),FLOW_VT='$($(1)_FLOW_VT) RVT')
 OPENROAD ?= openroad
 YOSYS ?= yosys
 
@@ -53,7 +53,7 @@ dbf_wsum_SYNTH_EXTRA = -booth
 dbf_wsum_IMAGE_PIXELS = 900
 dbf_wsum_TILE_PINS = $(FLOW_BUILD)/dbf_tile/2_floorplan.pins
 dbf_wsum_FLOW_VT = LVT SLVT
-dbf_wsum_ECO_PARASITICS = $(FLOW_BUILD)/dbf_wsum/signoff_parasitics
+dbf_wsum_ECO = flavour
 
 # Settings shared by the stages of one level; the signatures hold all but the
 # thread count, which leaves the results as they are
@@ -135,15 +135,14 @@ $(FLOW_BUILD)/$(1)/6_route.sig: FORCE | $(FLOW_BUILD)/$(1)/5_cts.odb
 $(FLOW_BUILD)/$(1)/6_route.odb: $(FLOW_BUILD)/$(1)/6_route.sig
 	$$(call flow_openroad,$(1),route,6_route,$(flow_repair) $(flow_route))
 
-# A level with sign-off parasitics named gets a metal-only ECO between routing
-# and fill: flavour swaps for slew and hold, with the RVT libraries loaded too.
-# The parasitics are sign-off's SS.spef and FF.spef of the routed level, copied
-# from a run with --only parasitics.
+# A level with an ECO named gets a metal-only ECO between routing and fill:
+# flavour swaps for slew and hold, with the RVT libraries loaded too, against
+# the platform's extraction of the routed level.
 $(FLOW_BUILD)/$(1)/6_route.spef: $(FLOW_BUILD)/$(1)/6_route.odb flow/extract.tcl
 	$$(call flow_openroad,$(1),extract,6_extract)
 
 $(FLOW_BUILD)/$(1)/6_eco.sig: FORCE | $(FLOW_BUILD)/$(1)/6_route.spef
-	$$(call flow_signature,$(1),6_eco,$(FLOW_BUILD)/$(1)/6_route.odb $(FLOW_BUILD)/$(1)/6_route.spef $(wildcard $($(1)_ECO_PARASITICS)/*.spef) $(FLOW_COMMON) flow/eco.tcl constraints/$(1).sdc,$(flow_repair) $(call flow_eco,$(1)))
+	$$(call flow_signature,$(1),6_eco,$(FLOW_BUILD)/$(1)/6_route.odb $(FLOW_BUILD)/$(1)/6_route.spef $(FLOW_COMMON) flow/eco.tcl constraints/$(1).sdc,$(flow_repair) $(call flow_eco,$(1)))
 
 $(FLOW_BUILD)/$(1)/6_eco.odb: $(FLOW_BUILD)/$(1)/6_eco.sig
 	$$(call flow_openroad,$(1),eco,6_eco,$(flow_repair) $(call flow_eco,$(1)))
