@@ -66,6 +66,11 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# The top drives every partition clock pin from a BUFx8 beside it, so the
+# view and its latency are taken at that buffer's edge rather than an ideal one
+set clock_transition [dict get {SS 15 TT 12 FF 10} $corner]
+set_input_transition $clock_transition [get_ports clk]
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
@@ -77,5 +82,5 @@ set latency [mean_clock_arrival clk]
 set handle [open $out/${design}_$corner.latency w]
 puts $handle [format "%.2f" $latency]
 close $handle
-puts [format "abstract: %s %s, clock %s, parasitics %s, mean register latency %.1f ps" $design $corner \
-  [expr {$tree_built ? "propagated" : "ideal"}] $parasitics $latency]
+puts [format "abstract: %s %s, clock %s at %d ps transition, parasitics %s, mean register latency %.1f ps" $design $corner \
+  [expr {$tree_built ? "propagated" : "ideal"}] $clock_transition $parasitics $latency]

@@ -174,7 +174,9 @@ proc midpoints {offsets} {
 # Balance to within half a delay buffer. The register tree's root, the loads
 # of the clock port's net beside the partitions' trunk, gets delay while some
 # partition is late, then each early partition gets its own in front of its
-# clock pin.
+# clock pin. Those are BUFx8 like the trunk's repeaters, so that every
+# partition pin sees the edge that its timing view was written for; an x2
+# buffer there gave 52 to 77 ps of transition at SS.
 proc balance {label} {
   set block [ord::get_db_block]
   set clock_net [[$block findBTerm clk] getNet]
@@ -202,7 +204,7 @@ proc balance {label} {
     for {set count 0} {$count < 60} {incr count} {
       set offset [dict get [midpoints $offsets] $name]
       if {$offset >= -$step / 2} break
-      insert_delay [list $branch_input] ${label}_${name}_clock_delay_$inserted
+      insert_delay [list $branch_input] ${label}_${name}_clock_delay_$inserted 8
       incr inserted
       set offsets [clock_offsets]
       set step [expr {max(5.0, [dict get [midpoints $offsets] $name] - $offset)}]

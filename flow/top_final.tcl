@@ -48,6 +48,16 @@ foreach corner $corners {
   }
   puts $line
 }
+
+# Transition at each partition clock pin, the slowest (SS) and the fastest
+# (FF), against the views' 15 and 10 ps
+set line "clock: transition at the partition pins"
+foreach inst [partition_instances] {
+  set pin [get_pins [$inst getName]/clk]
+  append line [format ", %s %.1f %.1f" [$inst getName] [get_property $pin slew_max_rise] \
+    [get_property $pin slew_min_rise]]
+}
+puts "$line ps"
 report_boundary_skew 6_final
 source $::env(PROJECT_DIR)/flow/report.tcl
 report_stage 6_final
