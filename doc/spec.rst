@@ -244,13 +244,26 @@ Macro pin hold
 Every macro input needs 50 ps of hold at every corner, on top of the 8 ps hold
 uncertainty. Met by delay cells alone, that is about five hold buffers on each
 of the 142 inputs, 710 a macro and 2,840 a tile, and they would crowd the pin
-strip. Instead the tile's tree clocks the macro pins about 50 ps ahead of the
-registers that launch their inputs. The hold requirement then falls to what
-clock-to-output covers, and the early clock costs the inputs nothing that
-matters, because they have over 500 ps of setup slack. The read data gain the
-same 50 ps. The hold buffers that skew still requires stay in the strip and
-count in the tile's cell and area budget, and their number is recorded in
-runs/.
+strip. Instead the macro clock pins are clocked ahead of the registers that
+launch their inputs. The functional macro paths must keep 40 ps of setup and
+of hold slack at SS and at FF, because the macro has only a typical view and
+its hold time and clock-to-output at FF are estimates.
+
+A lead made of clock delay shrinks at FF with every other delay, so it is set
+for FF. The shortest launch path into a macro pin (clock-to-output of the
+launch register, one gate and the wire) takes about 53 ps at FF, and
+40 = lead + 53 - 50 - 8 gives a lead of at least 45 ps at FF on every pin.
+The tile's tree builds it by structure rather than from the nets of the
+register tree: the macro clocks take a branch of their own from the tile's
+clock pin (a root buffer, then one buffer beside each pin, and for ``wclk``
+the write clock gate), while the register tree gets whole buffer stages in
+front of its root until every macro pin leads its earliest launch register by
+55 ps at FF. At SS the same stages give about 100 ps. The inputs have over
+400 ps of setup slack, so the early clock costs them nothing that matters,
+and the read data, launched early, keep more than 100 ps of hold at FF. The
+remaining hold buffers stay in the strip and count in the tile's cell and
+area budget, and their number is recorded in runs/. The extra stages add to
+the tile's insertion delay, which the top's tree balances like the rest.
 
 The strip in front of each macro's pins is 8 um wide, which is 224 um² along
 the 28 um pin side. It holds the 142 collar muxes (AO22, 0.13 um² each) and
@@ -593,7 +606,7 @@ latency, tile port to beam sample    25      32
 phase broadcast, cycles              5       7
 boundary path reserve, ps            64      60
 static IR drop, partition + top      1 + 2%  3%
-MBIST run, edges                     1,299
+MBIST run, edges                     1,939
 SLVT share of cells                          32%
 ===================================  ======  =======
 
@@ -633,12 +646,16 @@ reset         reset at its minimum length at each of the 8 tag phases in mid-tra
               from random memory, and a transfer at the first accepting edge
 frames        a gap, a repeated tag, a skewed port, a lost tag 0 and its recovery,
               and a short frame
-mbist         a full March C- run with done and fail, the beam output stopped, and a
-              reset back into functional use
+mbist         a full run of March C- and the mask pass with done and fail, the beam
+              output stopped, and a reset back into functional use
+mbist_fault   the same run with a memory fault in two macros of the macro model
+              (``+memory_fault=1`` a stuck read bit, ``2`` a mask pin stuck enabled,
+              ``3`` a mask pin stuck disabled), ``mbist_fail`` high with done
 ============  =======================================================================
 
-A planted fault, one stuck bit at word 63 of one macro, is listed in the
-top's sign-off configuration, and the mbist run must catch it. The project's
+Three planted faults in every macro (a stuck bit at word 63, a mask pin stuck
+enabled and one stuck disabled) are listed in the top's sign-off
+configuration, and the mbist run must catch each of them. The project's
 own scripts add a four-state reset simulation in Icarus from all-X at the
 minimum reset length, a scan shift simulation through every chain, and flat
 timing across both levels. The ``signoff`` command judges each partition and

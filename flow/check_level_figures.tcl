@@ -103,15 +103,19 @@ proc path_start {path_end} {
   return [get_full_name [lindex [[$path_end path] pins] end]]
 }
 
-# Path ends live until the next search, so each is read at once.
+# Path ends live until the next search, so each is read at once. Setup and
+# hold both count, since the macro's hold time and clock-to-output at FF come
+# from its typical view.
 foreach {kind direction} [list into [list -to $macro_inputs] out_of [list -from $macros]] {
-  set paths [find_timing_paths -path_delay max {*}$direction -group_path_count 1]
-  if {[llength $paths]} {
-    set path_end [lindex $paths 0]
-    puts [format "figures: macro_path %s corner %s slack_ps %.1f from %s to %s" $kind $corner \
-      [sta::time_sta_ui [$path_end slack]] [path_start $path_end] [get_full_name [$path_end pin]]]
-  } else {
-    puts "figures: macro_path $kind corner $corner none"
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -path_delay $delay {*}$direction -group_path_count 1]
+    if {[llength $paths]} {
+      set path_end [lindex $paths 0]
+      puts [format "figures: macro_path %s %s corner %s slack_ps %.1f from %s to %s" $kind $check $corner \
+        [sta::time_sta_ui [$path_end slack]] [path_start $path_end] [get_full_name [$path_end pin]]]
+    } else {
+      puts "figures: macro_path $kind $check corner $corner none"
+    }
   }
 }
 

@@ -30,7 +30,10 @@ MACRO_SLACK = 40.0
 # lead must replace most of them, so at most half may remain.
 HOLD_BUFFERS = 1420
 BOUNDARY_SKEW = 30.0
-MACRO_LEAD = (35.0, 65.0)
+# The lead that gives the macro inputs 40 ps of hold at FF: the macro's hold
+# time (50 ps) and the hold uncertainty (8 ps), less the shortest launch path
+# from a register (about 53 ps at FF), plus the 40 ps
+MACRO_LEAD = 45.0
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 LINES = {
@@ -38,7 +41,8 @@ LINES = {
     "parasitics": re.compile(r"figures: parasitics (extracted|estimated from placement)$"),
     "clock": re.compile(r"figures: clock (ideal|propagated)$"),
     "macros": re.compile(r"figures: macros (\d+) inputs (\d+) clock_pins (\d+)$"),
-    "path": re.compile(rf"figures: macro_path (into|out_of) corner (SS|FF) (?:slack_ps {NUMBER} from (\S+) to (\S+)|none)$"),
+    "path": re.compile(rf"figures: macro_path (into|out_of) (setup|hold) corner (SS|FF) "
+                       rf"(?:slack_ps {NUMBER} from (\S+) to (\S+)|none)$"),
     "fan_in": re.compile(r"figures: macro_fan_in cells (\d+) buffers (\d+)$"),
     "lead": re.compile(rf"figures: macro_clock corner (SS|FF) (?:pins (\d+) lead_ps {NUMBER} {NUMBER} "
                        rf"insertion_ps {NUMBER} {NUMBER}|none)$"),
@@ -168,7 +172,7 @@ def main():
     # Tile macros: functional paths, buffers in their fan-in and the clock lead
     tile = levels.get("dbf_tile")
     if tile is not None:
-        for key, count in (("parasitics", 2), ("clock", 2), ("macros", 1), ("path", 4), ("fan_in", 1), ("lead", 2)):
+        for key, count in (("parasitics", 2), ("clock", 2), ("macros", 1), ("path", 8), ("fan_in", 1), ("lead", 2)):
             if len(tile[key]) != count:
                 problems.append(f"dbf_tile: {len(tile[key])} '{key}' lines, expected {count}")
         if tile["parasitics"]:
@@ -178,8 +182,8 @@ def main():
         if tile["macros"] and tile["macros"][0].groups() != ("4", "568", "8"):
             problems.append(f"dbf_tile: macros, inputs and clock pins {tile['macros'][0].groups()}, expected 4, 568 and 8")
         for match in tile["path"]:
-            kind, corner, slack, start, end = match.groups()
-            name = f"macro paths {'into' if kind == 'into' else 'out of'} the macros, func {corner}"
+            kind, check, corner, slack, start, end = match.groups()
+            name = f"macro paths {'into' if kind == 'into' else 'out of'} the macros, {check}, func {corner}"
             if slack is None:
                 report.figure(name, "no path found", f"at least {MACRO_SLACK:.0f} ps", False)
             else:
@@ -192,7 +196,7 @@ def main():
         for match in tile["lead"]:
             corner, pins, lowest, highest, earliest, latest = match.groups()
             name = f"macro clock lead over the launching registers, {corner}"
-            target = f"about 50 ps ({MACRO_LEAD[0]:.0f} to {MACRO_LEAD[1]:.0f}) on every pin"
+            target = f"at least {MACRO_LEAD:.0f} ps on every pin"
             if pins is None:
                 report.figure(name, "no path found", target, False)
             elif options.clock == "ideal":
@@ -200,7 +204,7 @@ def main():
             else:
                 report.figure(name, f"{float(lowest):.1f} to {float(highest):.1f} ps on {pins} pins, macro clock "
                               f"insertion {float(earliest):.1f} to {float(latest):.1f} ps", target,
-                              MACRO_LEAD[0] <= float(lowest) and float(highest) <= MACRO_LEAD[1])
+                              float(lowest) >= MACRO_LEAD)
 
     # Boundary registers, flat, at both ends of every path between levels
     if len(views) == len(LEVELS):
