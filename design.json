@@ -61,6 +61,8 @@
       "+test=frames",
       "+test=mbist",
       "+test=mbist_fault +memory_fault=1",
+      "+test=mbist_fault +memory_fault=2",
+      "+test=mbist_fault +memory_fault=3",
       "+test=bounds"
     ]
   },

@@ -2,14 +2,18 @@
 
 import cmath
 import math
+import os
+import random
+import re
 import sys
 import time
 from collections import deque
 from fractions import Fraction
 
 from model.dbf_model import (
-    LATENCY, SWAP_TAIL, PHASE_MAX, MU_MAX, Subsystem,
-    beam_round, delay_split, interpolate, mu_factors,
+    BIST_LENGTH, BIST_LOWER_MASK, BIST_WORD_MASK, HISTORY_DEPTH, LATENCY,
+    MARCH_C_MINUS, MU_MAX, PHASE_MAX, SWAP_TAIL, Subsystem,
+    beam_round, bist_done_edge, bist_run, bist_sequence, delay_split, interpolate, mu_factors,
 )
 
 FULL_SCALE = 32768
@@ -781,6 +785,137 @@ def check_mbist():
            f"{len(bench.beam_edges)} of 6 beam samples taken")
 
 
+# memory self-test figures of the specification
+BIST_OPERATIONS = 1920
+BIST_DONE_AFTER = 1939
+BENCH = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tb", "dbf_tb.sv")
+
+
+class HistoryMacro:
+    """Word model of one history macro with an optional write-mask pin fault.
+
+    A pin stuck disabled leaves its cell at a fixed value, as a real cell that is never written."""
+
+    def __init__(self, seed, stuck_enabled=0, stuck_disabled=0, held=0):
+        rng = random.Random(seed)
+        self.stuck_enabled = stuck_enabled
+        self.stuck_disabled = stuck_disabled
+        self.words = [(rng.getrandbits(64) & ~stuck_disabled) | (held & stuck_disabled)
+                      for _ in range(HISTORY_DEPTH)]
+
+    def write(self, address, data, mask):
+        mask = (mask | self.stuck_enabled) & ~self.stuck_disabled & BIST_WORD_MASK
+        self.words[address] = (self.words[address] & ~mask) | (data & mask)
+
+    def read(self, address):
+        return self.words[address]
+
+
+def check_bist_length():
+    sequence = bist_sequence()
+    per_background = {}
+    for operation in sequence:
+        per_background[operation.background] = per_background.get(operation.background, 0) + 1
+    march = len(bist_sequence(MARCH_C_MINUS)) // 2
+    last_read = [operation for operation in sequence if operation.kind == "read"][-1]
+    done = bist_done_edge(0)
+    passed = (len(sequence) == BIST_OPERATIONS and done == BIST_DONE_AFTER and BIST_LENGTH == done
+              and list(per_background.values()) == [960, 960] and march == 640
+              and last_read.element == "upper half" and last_read.address == HISTORY_DEPTH - 1)
+    report("MBIST sequence gives mbist_done at t + 1939", passed,
+           f"{len(sequence)} operations ({', '.join(f'{k} {v}' for k, v in per_background.items())}, "
+           f"March C- {march} a background), done at t + {done}, last read word {last_read.address} "
+           f"in the {last_read.element} element")
+
+    # the subsystem model takes its done edge from the sequence
+    bench = constant_bench()
+    bench.reset()
+    start = bench.sim.edge
+    bench.step(mbist=1)
+    report("subsystem model's mbist_done edge", bench.sim.mbist_done_edge == start + BIST_DONE_AFTER,
+           f"start at edge {start}, done at edge {bench.sim.mbist_done_edge}")
+
+    # the bench's constant follows the model
+    with open(BENCH) as handle:
+        found = re.search(r"localparam\s+int\s+BistLength\s*=\s*(\d+)\s*;", handle.read())
+    bench_length = int(found.group(1)) if found else None
+    report("bench BistLength equals the model's done edge", bench_length == BIST_LENGTH,
+           f"tb/dbf_tb.sv {bench_length}, model {BIST_LENGTH}")
+
+
+def check_bist_mask_pins():
+    """Every mask pin of every word is seen enabled against a differing stored bit and disabled against a
+    differing data pin, each time with a read of that word as the next operation on it."""
+    missing = {}
+    for background in ("solid", "checkerboard"):
+        sequence = [operation for operation in bist_sequence() if operation.background == background]
+        stored = [None] * HISTORY_DEPTH
+        pending = [None] * HISTORY_DEPTH
+        enabled = [0] * HISTORY_DEPTH
+        disabled = [0] * HISTORY_DEPTH
+        for operation in sequence:
+            address = operation.address
+            if operation.kind == "read":
+                if pending[address] is not None:
+                    enabled[address] |= pending[address][0]
+                    disabled[address] |= pending[address][1]
+                pending[address] = None
+                continue
+
+            # the word is unknown before its first write on this background, which enables all pins
+            if stored[address] is None:
+                assert operation.mask == BIST_WORD_MASK
+                stored[address] = operation.word
+                continue
+            changed = stored[address] ^ operation.word
+            pending[address] = (changed & operation.mask, changed & ~operation.mask & BIST_WORD_MASK)
+            stored[address] = (stored[address] & ~operation.mask) | (operation.word & operation.mask)
+        for address in range(HISTORY_DEPTH):
+            for kind, seen in (("enabled", enabled), ("disabled", disabled)):
+                if seen[address] != BIST_WORD_MASK:
+                    missing[(background, kind)] = missing.get((background, kind), 0) + 1
+    report("MBIST sees every mask pin enabled and disabled on every word, on both backgrounds", not missing,
+           "all 64 pins on all 64 words" if not missing else
+           ", ".join(f"{background} {kind}: {count} words short" for (background, kind), count in missing.items()))
+
+
+def check_bist_faults():
+    outcomes = []
+    passed = not bist_run(HistoryMacro(seed=1))
+    outcomes.append("clean macro " + ("passes" if passed else "fails"))
+
+    # which element must see each fault, as the interface specification says
+    march_names = {name for name, _, _ in MARCH_C_MINUS}
+    cases = []
+    for bit in range(64):
+        pin = 1 << bit
+        cases.append((f"bit {bit} stuck enabled", HistoryMacro(bit, stuck_enabled=pin),
+                      "upper half" if pin & BIST_LOWER_MASK else "lower half"))
+        for held in (0, pin):
+            cases.append((f"bit {bit} stuck disabled at {1 if held else 0}",
+                          HistoryMacro(bit, stuck_disabled=pin, held=held), "March C-"))
+    missed = []
+    for name, macro, finder in cases:
+        failures = bist_run(macro)
+        words = {operation.address for _, operation, _ in failures}
+        first = failures[0][1].element if failures else None
+        if first in march_names:
+            first = "March C-"
+        if first != finder or len(words) != HISTORY_DEPTH:
+            missed.append(f"{name}: first seen by {first}, {len(words)} words fail")
+    passed &= not missed
+    outcomes.append(f"{len(cases) - len(missed)} of {len(cases)} mask pin faults found by the expected "
+                    f"element on all 64 words" + (" (" + "; ".join(missed[:4]) + ")" if missed else ""))
+
+    # March C- alone is blind to a pin stuck enabled, which is why the mask pass exists
+    march_only = [operation for operation in bist_sequence() if operation.element in march_names]
+    blind = sum(1 for bit in (0, 31, 32, 63) if not bist_run(HistoryMacro(bit, stuck_enabled=1 << bit), march_only))
+    passed &= blind == 4
+    outcomes.append(f"March C- alone misses {blind} of 4 stuck-enabled pins")
+
+    report("MBIST finds stuck write-mask pins", passed, "; ".join(outcomes))
+
+
 def main():
     start = time.time()
     print(f"model constants: LATENCY {LATENCY}, SWAP_TAIL {SWAP_TAIL}")
@@ -788,7 +923,8 @@ def main():
         check_factors, check_zero_delay, check_rounding, check_output_range, check_tones, check_continuity,
         check_frame_rule, check_commit_distances, check_commit_at_opening, check_back_to_back, check_swap_window, check_pause,
         check_reset_mid_frame, check_reset_release, check_lost_start, check_skew, check_phase_saturation,
-        check_beam_saturation, check_malformed, check_mbist,
+        check_beam_saturation, check_malformed, check_mbist, check_bist_length, check_bist_mask_pins,
+        check_bist_faults,
     ]
     for check in checks:
         try:

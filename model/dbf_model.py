@@ -1,5 +1,7 @@
 """Bit-exact cycle model of MILONGA-DBF at the subsystem's ports."""
 
+from typing import NamedTuple
+
 LATENCY = 25
 SWAP_TAIL = 24
 BROADCAST_DELAY = 5
@@ -70,6 +72,99 @@ def delay_split(p12, offset):
 
 def beam_round(total):
     return min(max((total + 64) >> 7, BEAM_MIN), BEAM_MAX)
+
+
+# memory self-test
+
+BIST_WORD_MASK = (1 << 64) - 1
+BIST_LOWER_MASK = (1 << 32) - 1
+BIST_UPPER_MASK = BIST_LOWER_MASK << 32
+BIST_BACKGROUNDS = ("solid", "checkerboard")
+
+# edges from the last operation to mbist_done: command and return stages, then the margin
+BIST_STAGES = 11
+BIST_MARGIN = 8
+
+# An operation is (kind, mask halves, data halves), each pair given as (upper, lower). Data 0 is the
+# background and 1 its inverse: the value on the data pins for a write, the expected word for a read.
+WRITE_0 = ("write", (1, 1), (0, 0))
+WRITE_1 = ("write", (1, 1), (1, 1))
+READ_0 = ("read", None, (0, 0))
+READ_1 = ("read", None, (1, 1))
+
+MARCH_C_MINUS = (
+    ("w0", "up", (WRITE_0,)),
+    ("r0 w1 up", "up", (READ_0, WRITE_1)),
+    ("r1 w0 up", "up", (READ_1, WRITE_0)),
+    ("r0 w1 down", "down", (READ_0, WRITE_1)),
+    ("r1 w0 down", "down", (READ_1, WRITE_0)),
+    ("r0", "up", (READ_0,)),
+)
+
+# A half write drives the inverse on all 64 data pins, so the disabled half must hold against it
+MASK_PASS = (
+    ("lower half", "up", (("write", (0, 1), (1, 1)), ("read", None, (0, 1)), ("write", (0, 1), (0, 0)))),
+    ("upper half", "up", (("write", (1, 0), (1, 1)), ("read", None, (1, 0)))),
+)
+
+BIST_ELEMENTS = MARCH_C_MINUS + MASK_PASS
+
+
+class BistOperation(NamedTuple):
+    background: str
+    element: str
+    kind: str
+    address: int
+    mask: int
+    word: int
+
+
+def bist_background(background, address):
+    if background == "solid":
+        return 0
+    return 0xAAAAAAAAAAAAAAAA if address & 1 else 0x5555555555555555
+
+
+def half_bits(halves):
+    upper, lower = halves
+    return (BIST_UPPER_MASK if upper else 0) | (BIST_LOWER_MASK if lower else 0)
+
+
+def bist_sequence(elements=BIST_ELEMENTS):
+    """Every operation of one self-test in issue order, one an edge, on all macros alike."""
+    sequence = []
+    for background in BIST_BACKGROUNDS:
+        for name, direction, operations in elements:
+            addresses = range(HISTORY_DEPTH) if direction == "up" else range(HISTORY_DEPTH - 1, -1, -1)
+            for address in addresses:
+                for kind, mask_halves, data_halves in operations:
+                    mask = BIST_WORD_MASK if kind == "read" else half_bits(mask_halves)
+                    word = bist_background(background, address) ^ half_bits(data_halves)
+                    sequence.append(BistOperation(background, name, kind, address, mask, word))
+    return sequence
+
+
+def bist_done_edge(start, elements=BIST_ELEMENTS):
+    """First edge that sees mbist_done high after a start accepted at edge start."""
+    return start + len(bist_sequence(elements)) + BIST_STAGES + BIST_MARGIN
+
+
+BIST_LENGTH = bist_done_edge(0)
+
+
+def bist_run(macro, sequence=None):
+    """Apply the self-test to a word model with write(address, data, mask) and read(address).
+
+    Returns the failing reads as (index, operation, word read)."""
+    failures = []
+    for index, operation in enumerate(bist_sequence() if sequence is None else sequence):
+        if operation.kind == "write":
+            macro.write(operation.address, operation.word, operation.mask)
+        else:
+            value = macro.read(operation.address)
+            if value != operation.word:
+                failures.append((index, operation, value))
+    return failures
 
 
 class FrameRule:
@@ -280,6 +375,7 @@ class Subsystem:
         self.phase_stored = (0, 0, 0)
         self.outputs = {}
         self.mbist_running = False
+        self.mbist_done_edge = None
         self.beam_stop = None
 
     @property
@@ -310,6 +406,7 @@ class Subsystem:
 
         if mbist_start and not self.mbist_running:
             self.mbist_running = True
+            self.mbist_done_edge = bist_done_edge(edge)
             self.beam_stop = edge + 2
 
         # broadcast arrivals

@@ -707,7 +707,17 @@ reason = "scan flops are swapped in after synthesis and stitched after global pl
 # the MBIST run must catch a stuck history bit at the last word read
 [[fault]]
 patch = "tests/faults/mbist_stuck_bit.patch"
-fails = "bench"
+fails = "bench:run/test=mbist"
+
+# the mask pass must catch a write-mask pin stuck enabled in the lower half
+[[fault]]
+patch = "tests/faults/mbist_mask_stuck_enabled.patch"
+fails = "bench:run/test=mbist"
+
+# the March C- reads must catch a write-mask pin stuck disabled
+[[fault]]
+patch = "tests/faults/mbist_mask_stuck_disabled.patch"
+fails = "bench:run/test=mbist"
 
 # the four-state reset simulation must see a control register left without reset
 [[fault]]

@@ -7,7 +7,7 @@ module dbf_tb;
   localparam int BeamDepth = 4096;
   localparam int MetaDepth = 64;
   localparam int TakeDelay = 25;
-  localparam int BistLength = 1299;
+  localparam int BistLength = 1939;  // mbist_done edge after the start, from the reference model
   localparam logic [31:0] None = 32'hFFFF_FFFF;
 
   // ports
@@ -88,6 +88,8 @@ module dbf_tb;
   bit bist_fail_at [4];
   bit bist_expect_fail [4];
   bit fail_reported = 1'b0;
+  int memory_fault = 0;
+  bit compare_values = 1'b1;
   bit done_reported = 1'b0;
 
   // frame openings on port 0, for the latency figure
@@ -121,7 +123,7 @@ module dbf_tb;
       "reset":    return "reset released at every tag phase, at its minimum length, during configuration and swaps";
       "frames":   return "gaps, repeated and lost tags, skewed ports and a short frame, each with recovery";
       "mbist":    return "memory self-test from quiet and during traffic, starts that are ignored, stop of the beam";
-      "mbist_fault": return "memory self-test with a read fault in two history macros, fail at the edge of done";
+      "mbist_fault": return "memory self-test with a read or mask fault in two history macros, fail with done";
       "bounds":   return "beam next to both saturation bounds, delays with mu at 1 and 4095, every mu on every element";
       default:    return "no description";
     endcase
@@ -158,7 +160,7 @@ module dbf_tb;
           error($sformatf("edge %0d: extra beam sample %s after all %0d expected", e,
                           beam_text(m_beam_tdata), samples));
       end else begin
-        if (m_beam_tdata !== beam[taken][47:0])
+        if (compare_values && m_beam_tdata !== beam[taken][47:0])
           error($sformatf("edge %0d: beam sample %0d of the frame opened at edge %0d is %s, expected %s", e,
                           taken, expected_edge - TakeDelay, beam_text(m_beam_tdata),
                           beam_text(beam[taken][47:0])));
@@ -231,6 +233,7 @@ module dbf_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
     void'($value$plusargs("report_limit=%d", report_limit));
+    void'($value$plusargs("memory_fault=%d", memory_fault));
     half_ns = period_ns / 2.0;
     base = {"tests/cases/", test};
     $display("RUN %s (clock period %0.3f ns): %s", test, period_ns, purpose(test));
@@ -256,6 +259,14 @@ module dbf_tb;
       bist_expect_fail[j] = field(9 + 3 * j) == 1;
       bist_done_at[j] = -1;
       bist_fail_at[j] = 1'b0;
+    end
+
+    // A mask pin fault also corrupts functional writes: a pin stuck enabled overwrites one bit of
+    // sample n with each write of sample n + 4, and one stuck disabled never writes its bit. In a run
+    // planned for a macro fault the beam samples are then checked for their edges only.
+    if (memory_fault >= 2 && bist_count > 0 && bist_expect_fail[0]) begin
+      compare_values = 1'b0;
+      $display("beam values are not compared: the write-mask fault corrupts the history");
     end
 
     // a last line left at all ones means a missing or short file

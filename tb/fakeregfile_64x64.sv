@@ -30,11 +30,16 @@ module fakeregfile_64x64 (
   int          read_edges = 0;
   logic        checking;
 
-  // Read fault of the fault run (+memory_fault=1), in two macros of the subsystem only
+  // Faults of the fault runs, in two macros of the subsystem only: a read fault (+memory_fault=1),
+  // a mask pin stuck enabled (2) or a mask pin stuck disabled (3)
   int          fault_word = -1;
   int          fault_bit = 0;
   logic        fault_value = 1'b0;
   int          fault_mode;
+  logic [63:0] mask_stuck_enabled = '0;
+  logic [63:0] mask_stuck_disabled = '0;
+  logic [63:0] held_value = '0;
+  logic [63:0] write_mask;
   string       instance_path;
   string       instance_name;
 
@@ -52,7 +57,8 @@ module fakeregfile_64x64 (
     for (int index = 0; index < instance_path.len(); index++) begin
       if (instance_path[index] != "\\") instance_name = {instance_name, instance_path.substr(index, index)};
     end
-    if ($value$plusargs("memory_fault=%d", fault_mode) && fault_mode == 1) begin
+    if (!$value$plusargs("memory_fault=%d", fault_mode)) fault_mode = 0;
+    if (fault_mode == 1) begin
       if (name_has(instance_name, "u_tile0.") && name_has(instance_name, "history[1]")) begin
         fault_word = 45;
         fault_bit = 12;
@@ -65,13 +71,41 @@ module fakeregfile_64x64 (
       if (fault_word >= 0) $display("fakeregfile_64x64: %s reads bit %0d of word %0d as %0b", instance_name,
                                     fault_bit, fault_word, fault_value);
     end
-  end
+    if (fault_mode == 2) begin
+      if (name_has(instance_name, "u_tile1.") && name_has(instance_name, "history[0]")) begin
+        mask_stuck_enabled[7] = 1'b1;
+      end else if (name_has(instance_name, "u_tile3.") && name_has(instance_name, "history[2]")) begin
+        mask_stuck_enabled[30] = 1'b1;
+      end
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        if (mask_stuck_enabled[bit_index]) $display("fakeregfile_64x64: %s has write mask bit %0d stuck enabled",
+                                                    instance_name, bit_index);
+      end
+    end
+    if (fault_mode == 3) begin
+      if (name_has(instance_name, "u_tile0.") && name_has(instance_name, "history[2]")) begin
+        mask_stuck_disabled[40] = 1'b1;
+        held_value[40] = 1'b1;
+      end else if (name_has(instance_name, "u_tile2.") && name_has(instance_name, "history[1]")) begin
+        mask_stuck_disabled[3] = 1'b1;
+        held_value[3] = 1'b0;
+      end
+      for (int bit_index = 0; bit_index < 64; bit_index++) begin
+        if (mask_stuck_disabled[bit_index]) $display("fakeregfile_64x64: %s has write mask bit %0d stuck disabled, %s",
+                                                     instance_name, bit_index,
+                                                     held_value[bit_index] ? "its cells hold 1" : "its cells hold 0");
+      end
+    end
 
-  // Random start content, so that a read of an unwritten word shows
-  initial begin
+    // Random start content, so that a read of an unwritten word shows. Cells behind a stuck-disabled
+    // pin hold a known value, so that the test does not rest on X pessimism.
     for (int word = 0; word < 64; word++) begin
       memory[word] = {$urandom, $urandom};
+      memory[word] = (memory[word] & ~mask_stuck_disabled) | (held_value & mask_stuck_disabled);
     end
+  end
+
+  initial begin
     read_seen = 1'b0;
     write_seen = 1'b0;
     read_spoiled = 1'b0;
@@ -81,13 +115,16 @@ module fakeregfile_64x64 (
     spoiled_time = 0;
   end
 
+  // Mask pins as the cells see them
+  assign write_mask = (wmask_in | mask_stuck_enabled) & ~mask_stuck_disabled;
+
   // Write port
   always @(posedge wclk) begin
     if (wen_in === 1'b1 && !$isunknown(waddr_in)) begin
       for (int bit_index = 0; bit_index < 64; bit_index++) begin
-        if (wmask_in[bit_index] === 1'b1) begin
+        if (write_mask[bit_index] === 1'b1) begin
           memory[waddr_in][bit_index] <= wdata_in[bit_index];
-        end else if (wmask_in[bit_index] !== 1'b0) begin
+        end else if (write_mask[bit_index] !== 1'b0) begin
           memory[waddr_in][bit_index] <= 1'bx;
         end
       end
@@ -100,11 +137,11 @@ module fakeregfile_64x64 (
       end
       assert (!checking || !(read_seen && read_time == $realtime && read_address == waddr_in))
         else $error("fakeregfile_64x64: read and write of word %0d at one edge", waddr_in);
-    end else if (wen_in === 1'b1 || (wen_in !== 1'b0 && (wmask_in !== '0))) begin
+    end else if (wen_in === 1'b1 || (wen_in !== 1'b0 && (write_mask !== '0))) begin
       // Unknown enable or address: every word that may have been written is unknown
       for (int word = 0; word < 64; word++) begin
         if ($isunknown(waddr_in) || waddr_in == word[5:0]) begin
-          memory[word] <= 'x;
+          memory[word] <= (memory[word] & mask_stuck_disabled) | ({64{1'bx}} & ~mask_stuck_disabled);
         end
       end
     end

@@ -12,10 +12,11 @@ Every run NAME writes three files for tb/dbf_tb.sv ($readmemh, read from the rep
                  of the latency window, 4 and 5 first and last take edge of the throughput window
                  (FFFFFFFF when the run has none), 6 number K of memory self-tests, then per test
                  the edge at which mbist_start is accepted, the first edge after it with rst_n
-                 low (FFFFFFFF if none) and 1 when the run's macros have a read fault, else 0
+                 low (FFFFFFFF if none) and 1 when the run's macros have a fault, else 0
 
 Each file begins with one comment line that names this script. The output is the same on every run.
-The run mbist_fault needs the plusarg +memory_fault=1, which gives two history macros a read fault.
+The run mbist_fault needs the plusarg +memory_fault=N, which gives two history macros a read fault
+(N = 1), a write-mask pin stuck enabled in the lower half (2) or a write-mask pin stuck disabled (3).
 """
 
 import argparse
