@@ -122,8 +122,38 @@ The static drop is at most 3% per rail inside the subsystem, shared as 1% in a
 partition and 2% in the top, measured from the pads. The drop in the chip's
 bumps and package is outside this budget. Each of the 16 history macros
 counts with about 3.8 mW from its clock pins under the workload (an estimate,
-since the macro model has a typical corner only). The subsystem's power under
-the workload comes from the sign-off power run and is given in the README.
+since the macro model has a typical corner only). The power that this drop
+rests on is given in the next section.
+
+Power
+-----
+
+The figures come from sign-off's power check at each level. It annotates the
+routed netlist and its extracted parasitics with the switching activity of the
+bench's sustained workload run (17.13 us, one beam sample every 8 cycles) and
+reports the power at the typical corner (TT, 0.7 V, 25 C) in mode func. The
+top's run counts each partition with the total of the partition's own run, so
+its report breaks down only the top's own cells. The subsystem's internal,
+switching and leakage figures below are the sums of the rows above them, with
+the tile counted four times.
+
+=======================  ========  =========  =======  ======  ================================
+Part                     Internal  Switching  Leakage  Total   Sign-off run
+                         (mW)      (mW)       (mW)     (mW)
+=======================  ========  =========  =======  ======  ================================
+``dbf_tile``, each       22.69     5.29       0.54     28.51   T7, ``build/signoff/dbf_tile``
+``dbf_wsum``             11.64     12.61      0.04     24.29   W12, ``build/signoff/dbf_wsum``
+top's own cells          2.41      1.22       0.01     3.64    P5, ``build/signoff/dbf_top``
+subsystem, ``dbf_top``   104.79    34.98      2.19     141.96  P5, ``build/signoff/dbf_top``
+=======================  ========  =========  =======  ======  ================================
+
+Of each tile's 28.51 mW, 15.68 mW are its four history macros, most of it
+internal power at their clock pins. These 62.7 mW of the subsystem's total rest
+on the macro's typical-only Liberty model and are therefore an estimate. The
+activity comes from a simulation without cell delays, so glitch power is not
+included. The clock networks take 2.41 mW in a tile, 2.13 mW in the
+weight-and-sum and 1.37 mW in the top. The chip's four subsystems draw about
+568 mW together under this workload.
 
 Modes
 -----
@@ -153,24 +183,56 @@ must be generated from the final netlist.
 Hand-off views
 --------------
 
-These views are produced by the flow from a clean checkout. ``make
-handoff``, after ``make signoff``, collects them in ``build/handoff``: the
-merged GDS, the top's abstract and its timing model at each corner (written
-one corner a session, with no driving cell on the ports), every level's final
-netlist and sign-off parasitics, and the top's constraints resolved for each
-mode. The partitions' own abstracts and timing models are those that the top
-is built on. Which views exist so far is stated in the README.
+``make handoff``, after ``make signoff``, collects the views into
+``build/handoff`` from the databases and the sign-off runs of one build, where
+they stand. It rebuilds nothing. It stops with a message when an input is
+missing, or when a database, a GDS, a constraints file or a partition view is
+not the one that its level's sign-off report judged. Every file is named after
+its level (``dbf_tile``, ``dbf_wsum`` or ``dbf_top``), then its corner or mode.
 
-==================  ======================================================  =====================
-View                Contents                                                Per
-==================  ======================================================  =====================
-GDS                 ``dbf_tile``, ``dbf_wsum`` and the assembled            level
-                    ``dbf_top``
-LEF                 abstract of the top, and of both partitions             level
-Liberty             timing and power views                                  level and corner
-netlist             final netlist with the scan chains                      level
-SPEF                extracted parasitics                                    level and corner
-SDC                 constraints                                             mode (func, mbist,
-                                                                               shift)
-partition budgets   port delays of the partitions                           partition
-==================  ======================================================  =====================
+==========  =====================================================  ================
+View        Contents                                               Per
+==========  =====================================================  ================
+GDS         layout of each level, with the partitions' layouts     level
+            merged into the top's. The history macro has no
+            layout in the kit, so its cell is empty.
+LEF         abstract of each level, with its pins and an           level
+            obstruction over each layer that it uses
+Liberty     timing model (see below)                               level and corner
+                                                                   (SS, TT, FF)
+netlist     final netlist with the scan chains                     level
+SPEF        sign-off's extracted parasitics                        level and corner
+                                                                   (SS, TT, FF)
+SDC         constraints, resolved for one mode                     level and mode
+                                                                   (func, mbist,
+                                                                   shift)
+==========  =====================================================  ================
+
+The partitions' LEF and Liberty views are the ones that the top was built and
+signed off on. The kit has one set of RC rules, so the three SPEF files of a
+level hold the same parasitics. The SDC files are written in the kit's units
+(ps and fF). Each port budget is written against the clock pin of the register
+nearest the mean clock arrival at SS, which is also how sign-off resolves it at
+that corner. The partition budgets are the port delays in the partitions' SDC
+files.
+
+Liberty models
+~~~~~~~~~~~~~~
+
+The Liberty views are timing models only. They are written by OpenSTA's
+``write_timing_model`` from the routed database with sign-off's parasitics and
+propagated clocks, one corner a session, with no driving cell on the ports and
+no case analysis, so that one view serves every mode. Each view holds:
+
+* the capacitance of every pin,
+* the setup and hold checks of every input against ``clk``, as scalars with no
+  input slew dependence,
+* the clock-to-output arcs and the combinational arcs from inputs to outputs,
+  which depend on the load but not on the input slew,
+* the clock insertion delay from ``clk`` to the registers.
+
+The views contain no power. ``write_timing_model`` writes no internal power, no
+leakage power and no power pins, and it has no option to do so. A view of the
+tile written from its database annotated with the workload's activity holds no
+power either. The chip's power budget must therefore take the figures of the
+Power section, or run its own analysis on the netlists and SPEF files.

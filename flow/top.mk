@@ -223,35 +223,80 @@ gds-dbf_top: $(TOP_BUILD)/6_final.gds
 
 .PHONY: synth-dbf_top floorplan-dbf_top pdn-dbf_top place-dbf_top cts-dbf_top grt-dbf_top route-dbf_top final-dbf_top gds-dbf_top route-image-dbf_top timing-dbf_top image-dbf_top check-floorplan
 
-# Hand-off to chip integration: the merged GDS, the top's abstract and timing
-# model at each corner, every level's final netlist and sign-off parasitics,
-# and the top's constraints resolved for each mode. It reads the sign-off
-# runs, so it follows make signoff.
+# Hand-off to chip integration, collected from the signed-off databases where
+# they stand: every level's GDS, LEF, netlist, sign-off SPEF and Liberty
+# timing model at each corner, and its constraints resolved for each mode. It
+# rebuilds nothing, so it follows make signoff.
 HANDOFF = build/handoff
-HANDOFF_PARASITICS = $(foreach level,dbf_tile dbf_wsum dbf_top,$(ABSTRACT_PARASITICS)/$(level)/parasitics/SS.spef)
+HANDOFF_LEVELS = $(TOP_PARTITIONS) dbf_top
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES = func mbist shift
+HANDOFF_SIGNOFF = $(ABSTRACT_PARASITICS)
+HANDOFF_THREADS ?= 2
 
-handoff: $(TOP_BUILD)/6_final.gds
-	@for spef in $(HANDOFF_PARASITICS); do \
-	  [ -f $$spef ] || { echo "handoff: $$spef is missing; run make signoff first"; exit 1; }; \
+handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
+handoff_inputs = $(foreach kind,odb gds v,$(FLOW_BUILD)/$(1)/6_final.$(kind)) constraints/$(1).sdc \
+  $(HANDOFF_SIGNOFF)/$(1)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner)))
+HANDOFF_VIEWS = $(foreach partition,$(TOP_PARTITIONS),$(ABSTRACT_BUILD)/$(partition).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(ABSTRACT_BUILD)/$(partition)_$(corner).lib))
+HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))) $(HANDOFF_VIEWS)
+HANDOFF_OUTPUTS = $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
+
+# Files whose hash each level's sign-off report must hold, as level:file. The
+# top's run judged the partitions' GDS and views as well.
+handoff_judged = $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.gds constraints/$(1).sdc
+HANDOFF_JUDGED = $(foreach level,$(HANDOFF_LEVELS),$(foreach file,$(call handoff_judged,$(level)),$(level):$(file))) \
+  $(foreach file,$(TOP_PARTITION_GDS) $(HANDOFF_VIEWS),dbf_top:$(file))
+
+# One OpenROAD session of flow/handoff.tcl: $(1) level, $(2) corner, $(3) log
+# name, $(4) settings of its own
+handoff_openroad = cd $(CURDIR) && LEVEL=$(1) CORNER=$(2) ODB=$(FLOW_BUILD)/$(1)/6_final.odb SPEF=$(call handoff_spef,$(1),$(2)) \
+  HANDOFF_DIR=$(HANDOFF) ABSTRACT_DIR=$(ABSTRACT_BUILD) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(4) \
+  $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl \
+  > $(HANDOFF)/logs/$(3).log 2>&1 || { tail -n 30 $(HANDOFF)/logs/$(3).log; exit 1; }
+
+handoff:
+	@missing=0; \
+	for file in $(HANDOFF_INPUTS); do \
+	  [ -s $$file ] || { echo "handoff: $$file is missing"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] || { echo "handoff: inputs missing; run make signoff first"; exit 1; }
+	@for pair in $(HANDOFF_JUDGED); do \
+	  level=$${pair%%:*}; file=$${pair#*:}; report=$(HANDOFF_SIGNOFF)/$$level/report.json; \
+	  recorded=$$(grep -o "\"$$file\": \"[0-9a-f]*\"" $$report | cut -d'"' -f4); \
+	  [ -n "$$recorded" ] || { echo "handoff: $$report holds no hash of $$file"; exit 1; }; \
+	  [ "$$(sha256sum < $$file | cut -d' ' -f1)" = "$$recorded" ] || \
+	    { echo "handoff: $$file is not the one that $$report judged"; exit 1; }; \
+	done
+	@for level in $(HANDOFF_LEVELS); do \
+	  echo "handoff: $$level sign-off verdict $$(grep -o '"verdict": "[A-Z]*"' $(HANDOFF_SIGNOFF)/$$level/report.json | cut -d'"' -f4)"; \
 	done
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
-	@cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/dbf_top.gds
-	@for level in dbf_tile dbf_wsum dbf_top; do \
+	@for level in $(HANDOFF_LEVELS); do \
+	  cp $(FLOW_BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
 	  cp $(FLOW_BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v; \
-	  cp $(ABSTRACT_PARASITICS)/$$level/parasitics/SS.spef $(HANDOFF)/$$level.spef; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    cp $(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; \
+	  done; \
 	done
-	@for corner in ss ff tt; do \
+	@cp $(HANDOFF_VIEWS) $(HANDOFF)
+	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "flow: dbf_top hand-off model, corner $$corner"; \
-	  cd $(CURDIR) && $(top_env) CORNERS=$$corner STEP=model ODB=$(TOP_BUILD)/6_final.odb HANDOFF_DIR=$(HANDOFF) \
-	    SPEF=$(ABSTRACT_PARASITICS)/dbf_top/parasitics/SS.spef $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) \
-	    -exit flow/handoff.tcl > $(HANDOFF)/logs/model_$$corner.log 2>&1 || { tail -n 30 $(HANDOFF)/logs/model_$$corner.log; exit 1; }; \
+	  $(call handoff_openroad,dbf_top,$$corner,model_$$corner,STEP=model); \
 	done
-	@for mode in func mbist shift; do \
-	  echo "flow: dbf_top hand-off constraints, mode $$mode"; \
-	  cd $(CURDIR) && $(top_env) CORNERS=ss SIGNOFF_MODE=$$mode STEP=sdc ODB=$(TOP_BUILD)/6_final.odb HANDOFF_DIR=$(HANDOFF) \
-	    $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) \
-	    -exit flow/handoff.tcl > $(HANDOFF)/logs/sdc_$$mode.log 2>&1 || { tail -n 30 $(HANDOFF)/logs/sdc_$$mode.log; exit 1; }; \
+	@for level in $(HANDOFF_LEVELS); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    echo "flow: $$level hand-off constraints, mode $$mode"; \
+	    $(call handoff_openroad,$$level,SS,sdc_$${level}_$$mode,STEP=sdc SIGNOFF_MODE=$$mode); \
+	  done; \
 	done
-	@ls $(HANDOFF)
+	@missing=0; \
+	for file in $(HANDOFF_OUTPUTS); do \
+	  [ -s $(HANDOFF)/$$file ] || { echo "handoff: $(HANDOFF)/$$file was not written"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] || exit 1
+	@cd $(HANDOFF) && ls -l $(HANDOFF_OUTPUTS)
 
 .PHONY: handoff
