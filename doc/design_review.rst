@@ -4,7 +4,7 @@ MILONGA-DBF design review
 The plan was read twice against the requirements for faults in ordinary
 operation, at limits, on errors and across mode changes, and its area, timing,
 power and latency budgets were recomputed (rows R1 to R19 from the first
-reading, S1 to S4 from the second). Each row gives the failing case, its
+reading, S1 to S5 from the second). Each row gives the failing case, its
 severity, the fix now in the design specification and the interface
 specification, and the run that covers it.
 
@@ -219,3 +219,20 @@ specification, and the run that covers it.
        delay, hold included. It is held at 0 only in func and mbist.
      - sign-off timing in mode shift (tile and weight-and-sum pass, hold
        included)
+   * - S5
+     - The collars drove all 64 mask pins high whenever ``bist_active`` was
+       set, so no self-test write ever held half a word. A mask pin stuck
+       enabled in the lower half passed March C- on both backgrounds (and
+       scan), and in use every write of sample n + 4 then overwrote one bit
+       of sample n.
+     - serious
+     - A mask pass follows March C- on each background: each half of every
+       word is written alone with the inverted background on all data pins
+       and the whole word is read back (interface specification, Memory
+       self-test). The mask mux takes the command's two half enables in
+       place of constant ones, so each macro input still has one collar mux.
+       ``mbist_done`` now rises at t + 1939.
+     - mbist run (exact done edge), mbist_fault runs with a mask pin stuck
+       enabled and one stuck disabled, two planted faults in every macro of
+       the top's sign-off configuration, model check of all 192 single-pin
+       mask faults

@@ -668,6 +668,10 @@ RTL freeze
 The RTL is frozen at commit 7727614, the last change to ``rtl/``. From then
 on an RTL change needs a reason from a report, a review row or a failing
 test, and CI keeps checking line and branch coverage against the 90% target.
+One change has been made since, at commit f36a08c for review row S5: the
+self-test's mask pass, which widens the tile ports ``bist_write`` and
+``bist_invert`` to two bits and adds no cell to the macro inputs. Every level
+was rebuilt from it on the outline below.
 
 The outline below is what the frozen netlists give at the utilization
 targets, with the die 3:1 and the channels of the top under 10 um. It is fixed
