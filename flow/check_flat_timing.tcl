@@ -130,6 +130,54 @@ puts [format "flat: mode %s corner %s overall setup_wns_ps %.1f setup_tns_ps %.1
   $mode $corner [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 
+# Boundary groups
+# A group holds the pins of one port prefix and direction of a partition, the
+# four tiles together, and reports the worst setup and hold slack of the paths
+# through them. A group whose pins match nothing prints 0 pins, which fails.
+set groups {
+  dbf_tile.elem_in    u_tile* elem_*           input
+  dbf_tile.phase_in   u_tile* phase_*          input
+  dbf_tile.cfg_in     u_tile* cfg_*            input
+  dbf_tile.bist_in    u_tile* bist_*           input
+  dbf_tile.bist_out   u_tile* bist_*           output
+  dbf_tile.y_out      u_tile* y_*              output
+  dbf_tile.rst_n      u_tile* rst_n            input
+  dbf_tile.scan_en    u_tile* scan_en          input
+  dbf_tile.scan_in    u_tile* scan_in*         input
+  dbf_tile.scan_out   u_tile* scan_out*        output
+  dbf_wsum.tile0_y_in u_wsum  tile0_y_*        input
+  dbf_wsum.tile1_y_in u_wsum  tile1_y_*        input
+  dbf_wsum.tile2_y_in u_wsum  tile2_y_*        input
+  dbf_wsum.tile3_y_in u_wsum  tile3_y_*        input
+  dbf_wsum.cfg_in     u_wsum  cfg_*            input
+  dbf_wsum.beam_out   u_wsum  beam_*           output
+  dbf_wsum.rst_n      u_wsum  rst_n            input
+  dbf_wsum.scan_en    u_wsum  scan_en          input
+  dbf_wsum.scan_in    u_wsum  scan_in*         input
+  dbf_wsum.scan_out   u_wsum  scan_out*        output
+}
+foreach {group instances pattern direction} $groups {
+  set pins [get_pins -quiet $instances/$pattern -filter "direction == $direction"]
+  set slacks [dict create max none min none]
+  set reached {}
+  if {[llength $pins]} {
+    foreach kind {max min} {
+      foreach path_end [find_timing_paths -path_delay $kind -through $pins \
+                          -group_path_count 1000000 -endpoint_path_count 1] {
+        set slack [sta::time_sta_ui [$path_end slack]]
+        set worst [dict get $slacks $kind]
+        if {$worst eq "none" || $slack < $worst} {
+          dict set slacks $kind $slack
+        }
+        dict set reached [get_full_name [$path_end pin]] 1
+      }
+    }
+  }
+  puts [format "flat: mode %s corner %s group %s pins %d setup_wns_ps %s hold_wns_ps %s endpoints %d" \
+    $mode $corner $group [llength $pins] [{*}$format_slack [dict get $slacks max]] \
+    [{*}$format_slack [dict get $slacks min]] [dict size $reached]]
+}
+
 # Worst paths for the record
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 > $::env(CHECK_REPORT)
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $::env(CHECK_REPORT)

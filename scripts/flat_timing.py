@@ -2,6 +2,7 @@
 """Flat timing of the top and its partitions, linked, in every mode at SS and FF."""
 
 import argparse
+import csv
 import os
 import re
 import subprocess
@@ -21,6 +22,17 @@ CORNER_NAMES = {"SS": ("ss", "slow"), "FF": ("ff", "fast")}
 INSTANCES = {"u_tile0": "dbf_tile", "u_tile1": "dbf_tile", "u_tile2": "dbf_tile", "u_tile3": "dbf_tile",
              "u_wsum": "dbf_wsum", "top": "dbf_top"}
 
+# Boundary groups that flow/check_flat_timing.tcl reports, one line each in every session
+GROUPS = ("dbf_tile.elem_in", "dbf_tile.phase_in", "dbf_tile.cfg_in", "dbf_tile.bist_in", "dbf_tile.bist_out",
+          "dbf_tile.y_out", "dbf_tile.rst_n", "dbf_tile.scan_en", "dbf_tile.scan_in", "dbf_tile.scan_out",
+          "dbf_wsum.tile0_y_in", "dbf_wsum.tile1_y_in", "dbf_wsum.tile2_y_in", "dbf_wsum.tile3_y_in",
+          "dbf_wsum.cfg_in", "dbf_wsum.beam_out", "dbf_wsum.rst_n", "dbf_wsum.scan_en", "dbf_wsum.scan_in",
+          "dbf_wsum.scan_out")
+# Case analysis holds scan_en at 0 outside shift, so nothing is timed through it
+UNTIMED_GROUPS = {("func", "dbf_tile.scan_en"), ("mbist", "dbf_tile.scan_en"),
+                  ("func", "dbf_wsum.scan_en"), ("mbist", "dbf_wsum.scan_en")}
+GROUP_FIELDS = ("mode", "corner", "group", "pins", "setup_wns_ps", "hold_wns_ps", "endpoints")
+
 SLACK = r"(-?\d+\.\d+|none)"
 LINES = {
     "clock": re.compile(r"flat: clock (ideal|propagated)$"),
@@ -31,6 +43,8 @@ LINES = {
                           r"hold_wns_ps (-?\d+\.\d+) hold_tns_ps (-?\d+\.\d+)$"),
     "report": re.compile(r"flat: report \S+$"),
     "skew": re.compile(r"flat: clock corner (\w+) boundary_skew_ps (-?\d+\.\d+) insertion_ps (-?\d+\.\d+) (-?\d+\.\d+)$"),
+    "group": re.compile(rf"flat: mode (\w+) corner (\w+) group (\S+) pins (\d+) setup_wns_ps {SLACK} "
+                        rf"hold_wns_ps {SLACK} endpoints (\d+)$"),
     # The kit's Liberty has timing groups on some output pins, which OpenSTA skips
     "kit": re.compile(r"Warning 1212: \S+\.lib(\.gz)? line \d+, timing group from output port\.$"),
 }
@@ -179,7 +193,61 @@ def judge(mode, corner, status, log, clock):
         totals = (boundary[3], boundary[5], overall[3], overall[5])
         if any(float(value) < 0 for value in slacks) or any(float(value) < 0 for value in totals):
             problems.append(f"{mode} {corner}: negative slack")
+    groups, group_problems = judge_groups(mode, corner, found["group"], log)
+    problems += group_problems
+    if figures is not None:
+        figures["groups"] = groups
     return figures, problems
+
+
+# Every boundary group exactly once, for this session, on pins that exist, and
+# with timed paths wherever case analysis leaves them
+def judge_groups(mode, corner, matches, log):
+    problems = []
+    rows = {}
+    for match in matches:
+        line_mode, line_corner, group, pins, setup, hold, endpoints = match.groups()
+        if group not in GROUPS:
+            problems.append(f"{mode} {corner}: unknown boundary group {group}, see {log}")
+            continue
+        if group in rows:
+            problems.append(f"{mode} {corner}: boundary group {group} reported twice, see {log}")
+            continue
+        if (line_mode, line_corner) != (mode, corner):
+            problems.append(f"{mode} {corner}: boundary group {group} reports mode {line_mode} corner {line_corner}")
+        if int(pins) == 0:
+            problems.append(f"{mode} {corner}: boundary group {group} matches no partition pin")
+        elif int(endpoints) == 0 and (mode, group) not in UNTIMED_GROUPS:
+            problems.append(f"{mode} {corner}: boundary group {group} has no timed path")
+        rows[group] = {"mode": mode, "corner": corner, "group": group, "pins": pins, "setup_wns_ps": setup,
+                       "hold_wns_ps": hold, "endpoints": endpoints}
+    missing = [group for group in GROUPS if group not in rows]
+    if missing:
+        problems.append(f"{mode} {corner}: no line for boundary group{'s' if len(missing) > 1 else ''} "
+                        f"{', '.join(missing)}, see {log}")
+    return (rows if not problems else None), problems
+
+
+# The groups of every session in one table; a missing session leaves no table
+def write_groups(results, out, views, clock, damaged, verdict):
+    table = out / "groups.csv"
+    table.unlink(missing_ok=True)
+    if any(figures is None or figures.get("groups") is None for figures in results):
+        return None
+    sources = []
+    for level in LEVELS:
+        view = views[level]
+        parasitics = "extracted" if "run" in view else "estimated from placement"
+        sources.append(f"{level} {view['netlist']} ({parasitics})")
+    with open(table, "w", newline="") as handle:
+        handle.write(f"# flat timing, clock {clock}, verdict {verdict}{', DELIBERATE DAMAGE' if damaged else ''}\n")
+        handle.write(f"# views: {'; '.join(sources)}\n")
+        writer = csv.DictWriter(handle, fieldnames=GROUP_FIELDS, lineterminator="\n")
+        writer.writeheader()
+        for figures in results:
+            for group in GROUPS:
+                writer.writerow(figures["groups"][group])
+    return table
 
 
 def main():
@@ -242,14 +310,22 @@ def main():
 
     print(f"{'mode':6} {'corner':6} {'boundary setup WNS':>18} {'TNS':>8} {'hold WNS':>9} {'overall setup WNS':>18} "
           f"{'TNS':>8} {'hold WNS':>9}  (ps)")
+    judged = []
     for mode, corner, status, log, seconds in results:
         figures, found = judge(mode, corner, status, log, options.clock)
         problems += found
+        judged.append(figures)
         if figures:
             boundary, overall = figures["boundary"], figures["overall"]
             verdict = "PASS" if not found else "FAIL"
             print(f"{mode:6} {corner:6} {boundary[0]:>18} {boundary[1]:>8} {boundary[2]:>9} {overall[0]:>18} "
                   f"{overall[1]:>8} {overall[2]:>9}  {verdict} ({boundary[4]} boundary endpoints, {seconds:.0f} s)")
+    table = write_groups(judged, out, views, options.clock, options.damage_top_parasitics,
+                         "FAIL" if problems else "PASS")
+    if table:
+        print(f"flat_timing: boundary groups of {len(judged)} sessions in {table}")
+    else:
+        problems.append("no table of boundary groups, since a session lacks them")
     return finish(problems, started)
 
 
