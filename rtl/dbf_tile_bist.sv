@@ -41,7 +41,6 @@ module dbf_tile_bist (
   always_ff @(posedge clk) begin
     if (reset_active) begin
       active <= 1'b0;
-      write <= 1'b0;
       write_half <= 2'b00;
       read <= 1'b0;
       address <= 6'd0;
@@ -49,7 +48,6 @@ module dbf_tile_bist (
       checkerboard <= 1'b0;
     end else begin
       active <= bist_active;
-      write <= |bist_write;
       write_half <= bist_write;
       read <= bist_read;
       address <= bist_addr;
@@ -57,6 +55,10 @@ module dbf_tile_bist (
       checkerboard <= bist_checker;
     end
   end
+
+  // Every tile input goes straight to a register, so the write is the OR of
+  // the registered halves, in front of the collar's write-enable mux
+  assign write = |write_half;
 
   // Background: checkerboard 0x5555... in even words and 0xAAAA... in odd words, else solid zero,
   // each half inverted on its own
