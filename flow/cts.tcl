@@ -153,6 +153,30 @@ if {[llength $hung]} {
     set lead [lowest_lead]
     puts [format "cts: register tree delay %d, lowest lead at FF %.1f ps" [expr {$count + 1}] $lead]
   }
+  # A pin far over the target gets its lead trimmed by a delay buffer in
+  # front of its own buffer: at SS the lead grows with the registers' delay
+  # while the macro's clock-to-output, from its typical view, does not, so too
+  # large a lead would take the hold slack of the read data below 40 ps.
+  foreach entry $hung {
+    lassign $entry inst pin_name moved launch
+    set pin "[$inst getName]/$pin_name"
+    set pin_buffer [$block findInst "[$inst getName]_${pin_name}_buffer"]
+    for {set count 0} {$count < 3} {incr count} {
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set first [tcl::mathfunc::min {*}[lmap other $launch {corner_arrival $other ff}]]
+      if {$first - [corner_arrival $pin ff] <= $macro_lead_ff + 15.0} {
+        break
+      }
+      set input [$pin_buffer findITerm A]
+      lassign [iterm_location $input] x y
+      insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [[$input getNet] getName] -load_pins [list [iterm_name $input]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name "[$inst getName]_${pin_name}_delay_$count"
+    }
+  }
+
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
   foreach entry $hung {
     lassign $entry inst pin_name moved launch
     set pin "[$inst getName]/$pin_name"
