@@ -40,6 +40,7 @@ dbf_tile_CORE_SIZE = 82.728 69.120
 dbf_tile_DENSITY = 0.66
 dbf_tile_SYNTH_VT = LVT
 dbf_tile_FLOW_VT = LVT SLVT
+dbf_tile_ECO = flavour
 
 # Weight-and-sum
 dbf_wsum_RTL := $(call flow_rtl,designs/dbf_wsum.json)
