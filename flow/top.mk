@@ -144,11 +144,18 @@ $(TOP_BUILD)/5_2_route.sig: FORCE | $(TOP_BUILD)/5_1_grt.odb
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.sig
 	$(call top_openroad,top_route,5_2_route,$(TOP_LATE_CORNERS))
 
+# Clock trim by flavour swaps on the extracted routing, as an ECO stage
+$(TOP_BUILD)/5_3_trim.sig: FORCE | $(TOP_BUILD)/5_2_route.odb
+	$(call top_signature,$(TOP_BUILD),5_3_trim,$(TOP_BUILD)/5_2_route.odb $(TOP_VIEWS) $(TOP_LOAD) flow/top_trim.tcl flow/top_clock.tcl constraints/dbf_top.sdc,$(top_env) $(TOP_LATE_CORNERS))
+
+$(TOP_BUILD)/5_3_trim.odb: $(TOP_BUILD)/5_3_trim.sig
+	$(call top_openroad,top_trim,5_3_trim,$(TOP_LATE_CORNERS))
+
 # Fill, final database, netlist, parasitics, routed timing and drop
 TOP_FINAL = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
 
-$(TOP_BUILD)/6_final.sig: FORCE | $(TOP_BUILD)/5_2_route.odb
-	$(call top_signature,$(TOP_BUILD),6_final,$(TOP_BUILD)/5_2_route.odb $(TOP_VIEWS) $(TOP_LOAD) flow/top_final.tcl flow/top_clock.tcl flow/report.tcl constraints/dbf_top.sdc,$(top_env) $(TOP_LATE_CORNERS))
+$(TOP_BUILD)/6_final.sig: FORCE | $(TOP_BUILD)/5_3_trim.odb
+	$(call top_signature,$(TOP_BUILD),6_final,$(TOP_BUILD)/5_3_trim.odb $(TOP_VIEWS) $(TOP_LOAD) flow/top_final.tcl flow/top_clock.tcl flow/report.tcl constraints/dbf_top.sdc,$(top_env) $(TOP_LATE_CORNERS))
 
 $(TOP_FINAL) &: $(TOP_BUILD)/6_final.sig
 	$(call top_openroad,top_final,6_final,$(TOP_LATE_CORNERS))

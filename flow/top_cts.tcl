@@ -126,6 +126,33 @@ set clock_buffers [lmap size {4 8 12f 16f} {string cat BUFx${size}_ASAP7_75t_$pr
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_max_diameter 20 -repair_clock_nets -apply_ndr none -clk_nets $group_nets \
   -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_$primary_tag
 
+# The builder hangs a few registers on a net that also feeds the next level of
+# buffers, so they come a whole level early (the MBIST start register 46 ps
+# before the mean at SS, over the port skew limit). Each gets a buffer of its
+# own in front of its clock pin.
+set early_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set buffer_loads 0
+  set register_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(BUF|INV)} [$master getName]]} {
+      incr buffer_loads
+    } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      lappend register_loads $iterm
+    }
+  }
+  if {$buffer_loads > 1 && [llength $register_loads]} {
+    foreach iterm $register_loads {
+      insert_delay [list $iterm] early_sink_clock_$early_sinks
+      incr early_sinks
+    }
+  }
+}
+puts "clock: $early_sinks registers moved off inner tree nets"
+
 # Partition trunk: a root buffer beside the clock pin, and from it a chain of
 # repeaters to each partition's clock pin. The tiles' chains run down the
 # weight-and-sum's nearer end to the row above the tiles' pins and then along it.

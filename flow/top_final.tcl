@@ -1,7 +1,7 @@
 # Top final stage: filler cells, the final database, netlist and parasitics,
 # the routed timing at both corners and the flow's own drop analysis
 source $::env(PROJECT_DIR)/flow/top_load.tcl
-read_db $out/5_2_route.odb
+read_db $out/5_3_trim.odb
 set_layers
 set ::clock_tree_built 1
 read_constraints
