@@ -149,7 +149,8 @@ $(TOP_BUILD)/5_3_trim.sig: FORCE | $(TOP_BUILD)/5_2_route.odb
 	$(call top_signature,$(TOP_BUILD),5_3_trim,$(TOP_BUILD)/5_2_route.odb $(TOP_VIEWS) $(TOP_LOAD) flow/top_trim.tcl flow/top_clock.tcl constraints/dbf_top.sdc,$(top_env) $(TOP_LATE_CORNERS))
 
 $(TOP_BUILD)/5_3_trim.odb: $(TOP_BUILD)/5_3_trim.sig
-	$(call top_openroad,top_trim,5_3_trim,$(TOP_LATE_CORNERS))
+	$(call top_openroad,top_trim,5_3_extract,$(TOP_LATE_CORNERS) TRIM_STEP=extract)
+	$(call top_openroad,top_trim,5_3_trim,$(TOP_LATE_CORNERS) TRIM_STEP=trim)
 
 # Fill, final database, netlist, parasitics, routed timing and drop
 TOP_FINAL = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef

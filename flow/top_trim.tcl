@@ -4,17 +4,21 @@
 source $::env(PROJECT_DIR)/flow/top_load.tcl
 read_db $out/5_2_route.odb
 set_layers
+
+# The tree was balanced on global-route estimates, and the extracted trunk
+# left the weight-and-sum about 20 ps late at SS. The routing is extracted in
+# a session of its own, since extract_parasitics rewrites the routes and drops
+# the router's patches, and OpenSTA straight after it sees too little wire
+# capacitance.
+if {$::env(TRIM_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/5_3_trim.spef
+  exit
+}
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
-
-# The tree was balanced on global-route estimates, and the extracted trunk
-# left the weight-and-sum about 20 ps late at SS. The extraction is written
-# out and read back, since OpenSTA straight after extract_parasitics sees too
-# little wire capacitance.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/5_3_trim.spef
 foreach corner $corners {
   read_spef -corner $corner $out/5_3_trim.spef
 }
