@@ -1,4 +1,5 @@
-# Own checks of the built levels: scan shift, flat timing and level figures
+# Own checks of the built levels: scan shift, flat timing and level figures,
+# and the proofs of the mutants that no bench case can kill
 #
 # They read the final databases unless CHECKS_STAGE names another stage, for
 # example CHECKS_STAGE=4_place for the placed levels, which have no clock tree.
@@ -32,7 +33,7 @@ level-figures:
 # Every own check runs, and the target fails at the end if any of them failed
 own-checks:
 	@failed=""; \
-	for check in scan-shift flat-timing level-figures reset-xcheck check-floorplan; do \
+	for check in scan-shift flat-timing level-figures reset-xcheck check-floorplan proofs; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \

@@ -1,0 +1,88 @@
+// Offset banks of a tile, design against mutant, under the top's rule that an offset write and
+// a bank copy never reach a tile in one cycle (proof top_offset_write_copy)
+module tile_offset_copy_miter (
+  input logic        clk,
+  input logic        reset_active_d,
+  input logic        scan_en_d,
+  input logic        cfg_wr_d,
+  input logic [2:0]  cfg_addr_d,
+  input logic [16:0] cfg_data_d,
+  input logic        cfg_bank_d,
+  input logic        cfg_copy_d,
+  input logic        open_bank_d,
+  input logic        next_bank_d,
+  input logic [2:0]  next_element_d
+);
+
+  logic        reset_active;
+  logic        scan_en;
+  logic        cfg_wr;
+  logic [2:0]  cfg_addr;
+  logic [16:0] cfg_data;
+  logic        cfg_bank;
+  logic        cfg_copy;
+  logic        open_bank;
+  logic        next_bank;
+  logic [2:0]  next_element;
+  logic [16:0] open_offset_design;
+  logic [16:0] continue_offset_design;
+  logic [16:0] open_offset_mutant;
+  logic [16:0] continue_offset_mutant;
+
+  // Launch registers
+  always_ff @(posedge clk) begin
+    reset_active <= reset_active_d;
+    scan_en <= scan_en_d;
+    cfg_wr <= cfg_wr_d;
+    cfg_addr <= cfg_addr_d;
+    cfg_data <= cfg_data_d;
+    cfg_bank <= cfg_bank_d;
+    cfg_copy <= cfg_copy_d;
+    open_bank <= open_bank_d;
+    next_bank <= next_bank_d;
+    next_element <= next_element_d;
+  end
+
+  // Top rule at the tile pins
+  always_comb begin
+    assume (!(cfg_wr && cfg_copy));
+  end
+
+  dbf_tile_offsets u_design (
+    .clk             (clk),
+    .reset_active    (reset_active),
+    .scan_en         (scan_en),
+    .cfg_wr          (cfg_wr),
+    .cfg_addr        (cfg_addr),
+    .cfg_data        (cfg_data),
+    .cfg_bank        (cfg_bank),
+    .cfg_copy        (cfg_copy),
+    .open_bank       (open_bank),
+    .open_offset     (open_offset_design),
+    .next_bank       (next_bank),
+    .next_element    (next_element),
+    .continue_offset (continue_offset_design)
+  );
+
+  dbf_tile_offsets_mutant u_mutant (
+    .clk             (clk),
+    .reset_active    (reset_active),
+    .scan_en         (scan_en),
+    .cfg_wr          (cfg_wr),
+    .cfg_addr        (cfg_addr),
+    .cfg_data        (cfg_data),
+    .cfg_bank        (cfg_bank),
+    .cfg_copy        (cfg_copy),
+    .open_bank       (open_bank),
+    .open_offset     (open_offset_mutant),
+    .next_bank       (next_bank),
+    .next_element    (next_element),
+    .continue_offset (continue_offset_mutant)
+  );
+
+  always_comb begin
+    assert (open_offset_mutant == open_offset_design);
+    assert (continue_offset_mutant == continue_offset_design);
+  end
+
+endmodule
