@@ -1,32 +1,32 @@
 name,figure,value
 dbf_tile,bench_beam_interval_cycles,8
 dbf_tile,bench_latency_cycles,25
-dbf_tile,cell_area_um2,2407.41
+dbf_tile,cell_area_um2,2405.18
 dbf_tile,core_area_um2,5718.16
 dbf_tile,die_area_um2,6050.82
 dbf_tile,excepted_endpoints,0
 dbf_tile,exceptions,2
-dbf_tile,hold_slack_ns,0.006026
+dbf_tile,hold_slack_ns,0.003007
 dbf_tile,period_ns,0.889
-dbf_tile,power_mw,28.509
-dbf_tile,setup_slack_ns,0.004243
-dbf_tile,synth_cells,16991
-dbf_tile,timed_endpoints,14622
-dbf_tile,wire_length_um,70736.4
+dbf_tile,power_mw,28.6828
+dbf_tile,setup_slack_ns,0.001023
+dbf_tile,synth_cells,17055
+dbf_tile,timed_endpoints,14664
+dbf_tile,wire_length_um,76196.3
 dbf_top,bench_beam_interval_cycles,8
 dbf_top,bench_latency_cycles,25
-dbf_top,cell_area_um2,750.928
+dbf_top,cell_area_um2,772.58
 dbf_top,core_area_um2,43152.5
 dbf_top,die_area_um2,43346.9
 dbf_top,excepted_endpoints,136
 dbf_top,exceptions,4
-dbf_top,hold_slack_ns,0.012652
+dbf_top,hold_slack_ns,0.004541
 dbf_top,period_ns,0.889
-dbf_top,power_mw,141.961
-dbf_top,setup_slack_ns,0.090349
-dbf_top,synth_cells,3755
-dbf_top,timed_endpoints,8516
-dbf_top,wire_length_um,61567
+dbf_top,power_mw,143.006
+dbf_top,setup_slack_ns,0.052631
+dbf_top,synth_cells,3651
+dbf_top,timed_endpoints,8673
+dbf_top,wire_length_um,60372.8
 dbf_wsum,bench_beam_interval_cycles,8
 dbf_wsum,bench_latency_cycles,25
 dbf_wsum,cell_area_um2,4968.98
