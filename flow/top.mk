@@ -144,22 +144,24 @@ $(TOP_BUILD)/5_2_route.sig: FORCE | $(TOP_BUILD)/5_1_grt.odb
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/5_2_route.sig
 	$(call top_openroad,top_route,5_2_route,$(TOP_LATE_CORNERS))
 
-# Clock trim by flavour swaps on the extracted routing, as an ECO stage
+# Clock trim by flavour swaps on the extracted routing, as an ECO stage; from
+# there on the RVT libraries are loaded too, for its hold swaps
+TOP_TRIM_VT = FLOW_VT='LVT SLVT RVT'
 $(TOP_BUILD)/5_3_trim.sig: FORCE | $(TOP_BUILD)/5_2_route.odb
-	$(call top_signature,$(TOP_BUILD),5_3_trim,$(TOP_BUILD)/5_2_route.odb $(TOP_VIEWS) $(TOP_LOAD) flow/top_trim.tcl flow/top_clock.tcl constraints/dbf_top.sdc,$(top_env) $(TOP_LATE_CORNERS))
+	$(call top_signature,$(TOP_BUILD),5_3_trim,$(TOP_BUILD)/5_2_route.odb $(TOP_VIEWS) $(TOP_LOAD) flow/top_trim.tcl flow/top_clock.tcl constraints/dbf_top.sdc,$(top_env) $(TOP_LATE_CORNERS) $(TOP_TRIM_VT))
 
 $(TOP_BUILD)/5_3_trim.odb: $(TOP_BUILD)/5_3_trim.sig
 	$(call top_openroad,top_trim,5_3_extract,$(TOP_LATE_CORNERS) TRIM_STEP=extract)
-	$(call top_openroad,top_trim,5_3_trim,$(TOP_LATE_CORNERS) TRIM_STEP=trim)
+	$(call top_openroad,top_trim,5_3_trim,$(TOP_LATE_CORNERS) $(TOP_TRIM_VT) TRIM_STEP=trim)
 
 # Fill, final database, netlist, parasitics, routed timing and drop
 TOP_FINAL = $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef
 
 $(TOP_BUILD)/6_final.sig: FORCE | $(TOP_BUILD)/5_3_trim.odb
-	$(call top_signature,$(TOP_BUILD),6_final,$(TOP_BUILD)/5_3_trim.odb $(TOP_VIEWS) $(TOP_LOAD) flow/top_final.tcl flow/top_clock.tcl flow/report.tcl constraints/dbf_top.sdc,$(top_env) $(TOP_LATE_CORNERS))
+	$(call top_signature,$(TOP_BUILD),6_final,$(TOP_BUILD)/5_3_trim.odb $(TOP_VIEWS) $(TOP_LOAD) flow/top_final.tcl flow/top_clock.tcl flow/report.tcl constraints/dbf_top.sdc,$(top_env) $(TOP_LATE_CORNERS) $(TOP_TRIM_VT))
 
 $(TOP_FINAL) &: $(TOP_BUILD)/6_final.sig
-	$(call top_openroad,top_final,6_final,$(TOP_LATE_CORNERS))
+	$(call top_openroad,top_final,6_final,$(TOP_LATE_CORNERS) $(TOP_TRIM_VT))
 
 # GDS: the top's DEF streamed with the platform's layer map, the cells' and
 # the partitions' layouts merged in. The history macro has no layout.
@@ -193,7 +195,7 @@ timing-$(1)-dbf_top: $(TOP_BUILD)/$(1).odb
 endef
 
 $(eval $(call top_timing_rule,4_place,))
-$(eval $(call top_timing_rule,6_final,$(TOP_LATE_CORNERS)))
+$(eval $(call top_timing_rule,6_final,$(TOP_LATE_CORNERS) $(TOP_TRIM_VT)))
 timing-dbf_top: timing-4_place-dbf_top
 
 # Picture of the placed top

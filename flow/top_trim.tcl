@@ -1,6 +1,7 @@
 # Clock trim on the routed top: the partitions' offsets from their partners,
 # read from the extracted routing, brought back by flavour swaps on the
-# partitions' clock branches. A swap keeps the footprint and every wire.
+# partitions' clock branches, then hold margin into the partitions by swaps
+# too. A swap keeps the footprint and every wire.
 source $::env(PROJECT_DIR)/flow/top_load.tcl
 read_db $out/5_2_route.odb
 set_layers
@@ -99,4 +100,49 @@ for {set count 1} {$count <= 40} {incr count} {
 }
 report_offsets trimmed $offsets
 report_boundary_skew 5_3_trim
+
+# Hold into the partitions. Flat timing reads a path into a partition 4 to 7
+# ps worse for hold than the partition's view does, so the top's buffers on
+# each path that ends at a partition pin with less than 12 ps go to RVT, which
+# is slower at the same footprint, where they have 20 ps of setup to give.
+proc setup_through {inst} {
+  set ends [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay max]
+  if {![llength $ends]} {
+    return 1e6
+  }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+set partition_inputs {}
+foreach inst [partition_instances] {
+  lappend partition_inputs {*}[get_pins -filter "direction == input" [$inst getName]/*]
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay min -to $partition_inputs -slack_max 12.0 \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || ![$pin is_driver]} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst ne "NULL" && [regexp {^BUF.*_ASAP7_75t_S?L$} [[$inst getMaster] getName]] && $inst ni $candidates} {
+        lappend candidates $inst
+      }
+    }
+  }
+  set swapped 0
+  foreach inst $candidates {
+    if {[setup_through $inst] < 20.0} continue
+    set name [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_S?L$} $name _ASAP7_75t_R slower
+    $inst swapMaster [[ord::get_db] findMaster $slower]
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      continue
+    }
+    puts "clock: hold [$inst getName] $name to $slower"
+    incr swapped
+  }
+  puts "clock: hold pass $pass swapped $swapped buffers"
+  if {!$swapped} break
+}
+report_worst_slack -min -digits 1
 save_stage 5_3_trim
