@@ -101,10 +101,12 @@ for {set count 1} {$count <= 40} {incr count} {
 report_offsets trimmed $offsets
 report_boundary_skew 5_3_trim
 
-# Hold into the partitions. Flat timing reads a path into a partition 4 to 7
-# ps worse for hold than the partition's view does, so the top's buffers on
-# each path that ends at a partition pin with less than 12 ps go to RVT, which
-# is slower at the same footprint, where they have 20 ps of setup to give.
+# Hold into the partitions. Sign-off's extraction reads the top's paths up to
+# 8 ps worse for hold than the platform's, and flat timing a path into a
+# partition another 4 to 7 ps worse than the partition's view does, so the
+# top's buffers on each path that ends at a partition pin with less than 22 ps
+# go to RVT, which is slower at the same footprint, where they have 20 ps of
+# setup to give.
 proc setup_through {inst} {
   set ends [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay max]
   if {![llength $ends]} {
@@ -118,7 +120,7 @@ foreach inst [partition_instances] {
 }
 for {set pass 0} {$pass < 3} {incr pass} {
   set candidates {}
-  foreach path_end [find_timing_paths -path_delay min -to $partition_inputs -slack_max 12.0 \
+  foreach path_end [find_timing_paths -path_delay min -to $partition_inputs -slack_max 22.0 \
                       -group_path_count 1000 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
       if {[$pin is_top_level_port] || ![$pin is_driver]} continue
