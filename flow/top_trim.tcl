@@ -104,9 +104,9 @@ report_boundary_skew 5_3_trim
 # Hold into the partitions. Sign-off's extraction reads the top's paths up to
 # 8 ps worse for hold than the platform's, and flat timing a path into a
 # partition another 4 to 7 ps worse than the partition's view does, so the
-# top's buffers on each path that ends at a partition pin with less than 22 ps
-# go to RVT, which is slower at the same footprint, where they have 20 ps of
-# setup to give.
+# top's hold and input buffers on each path that ends at a partition pin with
+# less than 22 ps go to RVT, which is slower at the same footprint, where they
+# have 20 ps of setup to give. The path's clock buffers are left alone.
 proc setup_through {inst} {
   set ends [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay max]
   if {![llength $ends]} {
@@ -125,7 +125,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach pin [[$path_end path] pins] {
       if {[$pin is_top_level_port] || ![$pin is_driver]} continue
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst ne "NULL" && [regexp {^BUF.*_ASAP7_75t_S?L$} [[$inst getMaster] getName]] && $inst ni $candidates} {
+      if {$inst ne "NULL" && [regexp {^(hold|input)[0-9]+$} [$inst getName]] &&
+          [regexp {^BUF.*_ASAP7_75t_S?L$} [[$inst getMaster] getName]] && $inst ni $candidates} {
         lappend candidates $inst
       }
     }
