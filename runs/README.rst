@@ -9,7 +9,9 @@ of uncertainty. For a routed run the figures are sign-off's, from extracted
 parasitics in every mode: setup at SS and hold at FF, both the worst of the
 modes ``func`` and ``mbist`` (shift has more slack). Area is the die; the cell
 area follows in brackets. Run T8 stopped in the router during repair at global
-route, and its figures are the global route's estimate before repair. The
+route, and its figures are the global route's estimate before repair. Run P7
+was stopped in sign-off once its routing check had failed (4,593 minimum-area
+markers on M2, the count in the DRC column), so it has no slack figures. The
 records explain the runs that decided something.
 
 ===  ========  =======================  =====  ========  ========  =========  ========  =======  =============
@@ -40,6 +42,14 @@ P3   dbf_top   grid clear, tree groups  final  +55.0     0.0       -5.7       0 
 W12  dbf_wsum  frozen RTL, ECO 10 ps    final  +6.6      0.0       +1.3       0         0        8,063 (4,969)
 P4   dbf_top   M7 pairs, gated tree     final  +97.4     0.0       +3.5       0         0        43,347
 P5   dbf_top   views, sign-off SPEF     final  +90.3     0.0       +12.7      0         0        43,347
+T9   dbf_tile  mask pass, macro branch  final  +7.9      0.0       -14.3      0         0        6,051 (3,348)
+T10  dbf_tile  OR after register, trim  final  +4.8      0.0       -1.2       0         0        6,051 (3,342)
+T11  dbf_tile  flavour-swap ECO         final  +1.0      0.0       +3.0       0         0        6,051 (3,342)
+W13  dbf_wsum  mask pass, ECO input     final  +6.6      0.0       +1.3       0         0        8,063 (4,969)
+P6   dbf_top   BUFx8 pins, views edge   final  +54.6     0.0       -1.3       0         0        43,347
+P7   dbf_top   trim, same session       final  n/a       n/a       n/a        0         4,593    43,347
+P8   dbf_top   trim in own session      final  +52.6     0.0       +4.5       0         0        43,347
+P9   dbf_top   hold swaps in trim       final  +52.6     0.0       +7.8       0         0        43,347
 ===  ========  =======================  =====  ========  ========  =========  ========  =======  =============
 
 Records
@@ -71,4 +81,8 @@ Records
   rebuilt from sign-off's parasitics (run P5), and the whole sign-off runs that
   pass at every level, with the pictures
   ``dbf_wsum_route.png`` and ``dbf_top_route.png``.
-* ``mutant_survivors.rst``: why the remaining mutants change no port.
+* ``closure_rebuild.rst``: the rebuild for the self-test's mask pass (runs
+  T9 to T11, W13 and P6 to P9), the tile's early macro clock branch, the top's
+  clock trim, the worst paths of the partitions and the boundary skew.
+* ``mutant_survivors.rst``: the surviving mutants and the proofs that settle
+  them (``make proofs``).
