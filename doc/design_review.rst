@@ -91,13 +91,15 @@ specification, and the run that covers it.
        buffers an input (710 a macro, 2,840 a tile) do not fit a 5 um pin
        strip, whose ``wdata`` part would be 105% full.
      - serious
-     - The macro clocks run about 50 ps ahead of the registers that launch
-       their inputs, which keep over 500 ps of setup slack. The strip is about
-       8 um, and the remaining hold buffers count in the tile's cells and area.
-     - routed tile in sign-off (hold +6.0 ps at FF, +18.1 ps at SS) and the
-       level figures with sign-off's parasitics: the lead is 35 to 52 ps at
-       SS but 25 to 37 ps at FF, and 129 buffers in the macro inputs' fan-in
-       make up the rest (the FF lead is listed as a miss)
+     - The macro clocks run on a branch of their own, ahead of the registers
+       that launch their inputs by at least 45 ps at FF (built to 55 ps, with
+       delay stages at the register tree's root), and the inputs keep over
+       250 ps of setup slack. The strip is about 8 um, and the remaining hold
+       buffers count in the tile's cells and area.
+     - level figures on the routed tile with sign-off's parasitics: the lead
+       is 62.5 to 69.1 ps at FF and 96.9 to 108.9 ps at SS, the macro inputs
+       keep +43.9 ps of hold at FF and the read data +54.3 ps at SS, and 178
+       buffers stand in the macro inputs' fan-in; tile sign-off passes
    * - R9
      - The IR split of 1% in a partition and 2% at the top fails with single
        feed points on a 40 um grid (about 2.2% in the top alone). The macro's
@@ -121,8 +123,9 @@ specification, and the run that covers it.
        least 60 ps is held back. Views are written from routed partitions
        without a driving cell on the clock port, one corner a session.
      - flat timing across both levels in every mode and corner with
-       sign-off's parasitics: passes (boundary hold +32.4 ps at SS, +17.7 ps
-       at FF); the boundary clock skew is 57.7 ps at SS (listed as a miss)
+       sign-off's parasitics: passes (boundary hold +20.0 ps at SS, +6.2 ps
+       at FF); the boundary clock skew is 38.2 ps at SS and 40.0 ps at FF
+       (listed as a miss)
    * - R11
      - A Horner chain cannot be prepared from mu alone. It needs about 11
        cycles and leaves 1 cycle of the latency limit.

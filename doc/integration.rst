@@ -29,8 +29,11 @@ west   ``scan_in``, ``scan_out``, ``scan_en``,           in chain order from the
                                                          at the north end beside the MBIST controller
 =====  ================================================  ===================================================
 
-The exact pin order and positions are the ones that the floorplan scripts
-write into the top's LEF.
+The exact pin order and positions, with the die, the partitions' and macros'
+places, the channels, keep-outs and the power grid, are in the floorplan note,
+whose tables are generated from the final layouts. The input and output
+delays of every partition interface, and the slack that flat timing measured
+on each, are in the partition budgets.
 
 Pin order of the tiles
 ~~~~~~~~~~~~~~~~~~~~~~
