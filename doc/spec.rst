@@ -219,11 +219,18 @@ Clocks
 
 There is one clock, ``clk``, at every level, and no other clock or
 asynchronous input. It enters at the centre of the north edge. Each partition
-builds its own tree from its ``clk`` pin, and the macro clock pins (``rclk``,
-``wclk``) hang on the same tree as the registers. The top's tree drives the
-five partition pins and the top's own registers. It is balanced to the
-partitions' insertion delays, taken from their timing views, so that the
-registers at both ends of every boundary path lie within 30 ps of each other.
+builds its own tree from its ``clk`` pin. In the tile the macro clock pins
+(``rclk``, ``wclk``) take an early branch of their own from that pin (see
+Macro pin hold below). The top's tree drives the five partition pins and the
+top's own registers. It is balanced to the partitions' insertion delays,
+taken from their timing views, so that the registers at both ends of every
+boundary path lie within 30 ps of each other. Every partition pin is driven
+by a BUFx8 beside it, and the views are written at that buffer's edge (15 ps
+of transition at SS, 12 at TT, 10 at FF). The tree is built and balanced on
+placement and global-route estimates, and a trim stage on the routed top
+reads the extracted routing and brings each partition's mean arrival back
+within 4 ps of its partners by flavour swaps on its branch, which change no
+wire.
 
 Clock gates sit behind the wrapper ``dbf_clock_gate`` (an ICG cell) on three
 kinds of load:
