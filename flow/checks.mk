@@ -33,7 +33,7 @@ level-figures:
 # Every own check runs, and the target fails at the end if any of them failed
 own-checks:
 	@failed=""; \
-	for check in scan-shift flat-timing level-figures reset-xcheck check-floorplan proofs; do \
+	for check in scan-shift flat-timing level-figures reset-xcheck check-floorplan mbist-gate proofs; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \

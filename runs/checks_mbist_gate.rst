@@ -1,0 +1,188 @@
+Memory self-test on the final netlists
+======================================
+
+``make mbist-gate`` links the final netlists of all three levels, the top
+(``dbf_top``, with four tiles and the weight-and-sum as blocks) and the tile
+and weight-and-sum netlists that fill those blocks, with the macro model
+``tb/fakeregfile_64x64.sv``. It runs the whole memory self-test in Verilator
+under the bench ``tests/mbist_gate/dbf_mbist_gate_tb.sv``. The cells are
+modelled from the functions in the kit's Liberty at SS, as in the scan shift
+check, including the clock gates from their clock-gating groups. The netlist
+paths are the make variables ``MBIST_GATE_TOP``, ``MBIST_GATE_TILE`` and
+``MBIST_GATE_WSUM``, which default to ``build/flow/<level>/6_final.v``.
+
+Every variable of the simulation, so every flop, clock-gate latch and macro
+word, starts from Verilator's random reset with the seed of the run, which the
+bench prints. The bench also prints the start value of the 34 scan outputs and
+a checksum of each of the 16 macros, and the check fails if a macro does not
+start with about half its bits set or two macros start alike. ``rst_n`` is
+then held low for exactly 4 edges, the minimum of the specification's Reset
+section, and ``mbist_start`` is high at edge t = 6, the first accepting edge.
+Traffic, configuration and scan stay low. Outputs are judged from edge 3:
+``mbist_done`` and ``mbist_fail`` low up to edge t + N - 1, ``mbist_done``
+high from t + N on with ``mbist_fail`` as the case expects, for 32 more edges,
+and ``m_beam_tvalid`` low throughout. N comes from ``BistLength`` in
+``tb/dbf_tb.sv`` unless ``MBIST_GATE_LENGTH`` gives it. Each case and seed is a
+separate simulation (seeds 1, 2 and 3 by default), and the check prints one
+line ``MBIST GATE PASS`` or ``MBIST GATE FAIL: ...`` and exits non-zero on a
+failure, a missing file, a tool warning or any simulator line that it does not
+read.
+
+=======  ==================  =================================  ==================
+Case     ``+memory_fault``   Fault (two macros)                 ``mbist_fail``
+=======  ==================  =================================  ==================
+clean    none                none                               low
+fault1   1                   data bit read stuck                high with done
+fault2   2                   write-mask bit stuck enabled       high with done
+fault3   3                   write-mask bit stuck disabled      high with done
+=======  ==================  =================================  ==================
+
+A fault case also fails if the macro model does not announce its fault.
+
+Results on the current netlists
+-------------------------------
+
+The netlists in ``build/flow`` still come from the controller before the mask
+pass, whose ``mbist_done`` rises at t + 1299, while the testbench now expects
+t + 1939. They were therefore run with ``MBIST_GATE_LENGTH=1299``::
+
+  mbist_gate: 99 cell types from the Liberty, 63789 instances in 3 modules, 16 macros
+  mbist_gate: clean  seed 1: mbist_done at t + 1299, mbist_fail 0, start scan_out 3923c097c done 1 fail 0, 0.3 s, pass
+  mbist_gate: fault1 seed 1: mbist_done at t + 1299, mbist_fail 1, start scan_out 3923c097c done 1 fail 0, 0.2 s, pass
+  mbist_gate: fault2 seed 1: mbist_done at t + 1299, mbist_fail 0, start scan_out 3923c097c done 1 fail 0, 0.1 s, FAIL
+  mbist_gate: fault3 seed 1: mbist_done at t + 1299, mbist_fail 1, start scan_out 3923c097c done 1 fail 0, 0.2 s, pass
+  mbist_gate: fault2 seed 1: mbist_fail 0 with mbist_done, expected 1
+  MBIST GATE FAIL: fault2 seed 1: edge 1305: mbist_fail is 0, expected 1 and 14 more (5 s)
+
+=======  ==========================  ===============  ======
+Case     First ``mbist_done``        ``mbist_fail``   Result
+=======  ==========================  ===============  ======
+clean    t + 1299, seeds 1 to 3      0                pass
+fault1   t + 1299, seeds 1 to 3      1                pass
+fault2   t + 1299, seeds 1 to 3      0                FAIL
+fault3   t + 1299, seeds 1 to 3      1                pass
+=======  ==========================  ===============  ======
+
+The old controller writes with every mask pin enabled, so a pin stuck disabled
+is found by March C- but a pin stuck enabled is never seen. The mask pass of
+the new RTL is there to find it, and fault2 is expected to pass on the rebuilt
+netlists. The Verilator build took 103 s on 2 threads (a rebuild of unchanged
+inputs takes seconds) and each simulation of 1,337 edges 0.1 to 0.3 s.
+
+Failing inputs
+--------------
+
+Run as ``make mbist-gate`` without the length, the check takes t + 1939 from
+the testbench and every case fails on the old netlists::
+
+  mbist_gate: mbist_done expected at t + 1939 (BistLength of tb/dbf_tb.sv)
+  mbist_gate: clean seed 1: mbist_done first high at t + 1299, specified t + 1939
+  MBIST GATE FAIL: clean seed 1: edge 1305: mbist_done is 1 before edge 1945 and 62 more (110 s)
+
+With the expected edge one late (``MBIST_GATE_LENGTH=1300 MBIST_GATE_SEEDS=1``)
+each case fails at the edge where ``mbist_done`` rises::
+
+  mbist_gate: clean seed 1: edge 1305: mbist_done is 1 before edge 1306
+  mbist_gate: clean seed 1: mbist_done first high at t + 1299, specified t + 1300
+  MBIST GATE FAIL: clean seed 1: edge 1305: mbist_done is 1 before edge 1306 and 16 more (4 s)
+
+A netlist path that does not exist fails before any tool runs::
+
+  MBIST GATE FAIL: build/flow/dbf_tile/6_final_missing.v not found (0 s)
+
+The fault2 result above is the case of a fault run in which the fault goes
+unseen.
+
+Runs with SDF
+-------------
+
+``make mbist-gate-sdf`` tries the same bench with delays at SS and FF, in
+Icarus on the kit's Verilog cell models, since Verilator does not read SDF.
+OpenSTA writes one SDF a level and corner from the netlist and the sign-off
+parasitics (``build/signoff/<level>/parasitics/<corner>.spef``, the top with
+the partitions' Liberty views), and each level's file is annotated on its own
+instances. Icarus needed several changes to the files before it read them,
+each made on copies in the build folder:
+
++----------------------------------------------+----------------------------------------------------------+
+| What Icarus printed                          | What was done                                            |
++==============================================+==========================================================+
+| ``warning: Timing checks are not             | Nothing can be done. No setup or hold check runs, and    |
+| supported.`` (88 notes at compile)           | the SDF timing checks are left out.                      |
++----------------------------------------------+----------------------------------------------------------+
+| ``Could not find net. Did you run iverilog   | Compiled with ``-ginterconnect``.                        |
+| with '-ginterconnect'?``                     |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| ``Submodule farrow_q in port path not        | Escaped names such as ``\farrow_q.x0_7[15]$_DFF_P_`` are |
+| found!`` and ``ERROR: NULL handle passed to  | renamed to plain ones in netlist and SDF, since Icarus   |
+| vpi_scan.`` (thousands of lines), with the   | splits a path at every dot, escaped or not.              |
+| divider ``.`` and with ``/``                 |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| ``Invalid/malformed COND``, then ``Too many  | The conditional arcs of a pin pair (``COND ~B``, ``COND  |
+| errors: syntax error`` and ``Invalid         | (A1 & ~A2)``) are merged into one IOPATH with the lowest |
+| DELAYFILE format``                           | min and the highest max.                                 |
++----------------------------------------------+----------------------------------------------------------+
+| ``Invalid/malformed INSTANCE argument`` on   | The macro cell entries and the 832 wires at macro pins   |
+| the macros                                   | are left out. The macros keep their escaped names, since |
+|                                              | the model places its faults by them.                     |
++----------------------------------------------+----------------------------------------------------------+
+| Every output unknown for the whole run, and  | Values converted to ns. Icarus applies them in the       |
+| a path of about 43 ps that gave its edge at  | cells' time unit and ignores ``(TIMESCALE 1ps)``.        |
+| 43 ns                                        |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| ``mbist_fail is 1, expected 0`` in the clean | The macro model answers at the clock edge while the read |
+| run at both corners                          | registers' clock comes after the macro's. The model is   |
+|                                              | wrapped with the Liberty read delay taken from the SDF   |
+|                                              | (218 ps).                                                |
++----------------------------------------------+----------------------------------------------------------+
+| ``mbist_done is x before edge 1305`` at edge | The scan enable tree takes about 1.2 ns at SS, so the    |
+| 3                                            | first edge loaded unknown selects. The clock now starts  |
+|                                              | after 10 ns.                                             |
++----------------------------------------------+----------------------------------------------------------+
+
+The kit has Verilog models for RVT cells only, so the LVT and SLVT cells are
+copies of them under their own names. Their flops are primitives without a
+settable state, so these runs start from unknown values, not from a random
+state, and Icarus fills the macros from its own unseeded generator. Outputs are
+read, and inputs driven 200 ps later, at the clock pin of the top's reset
+register (``reset_partition_n``), since the port budgets are set against the
+mean clock arrival at the registers.
+
+With these changes both corners give the same results as the zero-delay runs,
+on the same old netlists and with ``MBIST_GATE_LENGTH=1299``. The fault cases
+were run with ``MBIST_GATE_SDF_CASES="fault1 fault2 fault3"``::
+
+  mbist_gate: dbf_tile SS SDF in 11 s, 29026 arcs, 34495 conditional arcs, 41240 wires, 832 macro wires, 1832 timing checks, 4 blocks
+  mbist_gate: SDF SS clean  seed 1: mbist_done at t + 1299, mbist_fail 0 (732 ps after the edge), start scan_out xxxxxxxxx done x fail x, 1068 s, pass
+  mbist_gate: SDF FF clean  seed 1: mbist_done at t + 1299, mbist_fail 0 (420 ps after the edge), start scan_out xxxxxxxxx done x fail x, 993 s, pass
+  MBIST GATE SDF PASS (1187 s)
+
+========  ======  ==========  ==============  ====================  ======  ======
+Corner    Case    First done  ``mbist_fail``  ``mbist_done`` delay  Time    Result
+========  ======  ==========  ==============  ====================  ======  ======
+SS        clean   t + 1299    0               732 ps                1068 s  pass
+SS        fault1  t + 1299    1               732 ps                977 s   pass
+SS        fault2  t + 1299    0               732 ps                900 s   FAIL
+SS        fault3  t + 1299    1               732 ps                973 s   pass
+FF        clean   t + 1299    0               420 ps                993 s   pass
+FF        fault1  t + 1299    1               420 ps                1045 s  pass
+FF        fault2  t + 1299    0               420 ps                907 s   FAIL
+FF        fault3  t + 1299    1               420 ps                842 s   pass
+========  ======  ==========  ==============  ====================  ======  ======
+
+The delay is the time from the clock edge at the port to the rise of
+``mbist_done``, which shows that the delays were annotated (it is 0 in the
+zero-delay runs). Most of each run, about 14 minutes, goes to ``$sdf_annotate`` at time zero,
+against about one minute for the same bench on the kit models without SDF.
+
+Not checked
+-----------
+
+The SDF runs check the function with delays only. No timing check runs in
+Icarus, the conditional arcs are merged, the macro pins carry no wire delay,
+and the start state is unknown rather than random. The zero-delay runs are
+two-state, so they cannot show an unknown value that reaches an output. Both
+kinds of run must be repeated on the rebuilt netlists (``make mbist-gate``
+then takes t + 1939 from the testbench), and the SDF run needs sign-off
+parasitics of the same layouts: an SPEF that does not match its netlist makes
+OpenSTA warn, and the check fails.

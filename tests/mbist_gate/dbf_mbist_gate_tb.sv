@@ -1,0 +1,193 @@
+// Memory self-test bench for the linked final netlists of dbf_top and its partitions
+`timescale 1ns/1ps
+
+module dbf_mbist_gate_tb;
+
+  localparam int ResetEdges = 4;
+  localparam int FirstJudged = 3;
+  localparam int HoldEdges = 32;
+  localparam real SettleNs = 10.0;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        mbist_start = 1'b0;
+  wire  [47:0] m_beam_tdata;
+  wire         m_beam_tvalid;
+  wire         mbist_done;
+  wire         mbist_fail;
+  wire  [33:0] scan_out;
+
+  // Traffic, configuration and scan held low throughout
+  dbf_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .s_elem0_tdata  (32'd0),
+    .s_elem0_tid    (3'd0),
+    .s_elem0_tvalid (1'b0),
+    .s_elem1_tdata  (32'd0),
+    .s_elem1_tid    (3'd0),
+    .s_elem1_tvalid (1'b0),
+    .s_elem2_tdata  (32'd0),
+    .s_elem2_tid    (3'd0),
+    .s_elem2_tvalid (1'b0),
+    .s_elem3_tdata  (32'd0),
+    .s_elem3_tid    (3'd0),
+    .s_elem3_tvalid (1'b0),
+    .s_cfg_tdata    (32'd0),
+    .s_cfg_tvalid   (1'b0),
+    .s_cfg_tlast    (1'b0),
+    .m_beam_tdata   (m_beam_tdata),
+    .m_beam_tvalid  (m_beam_tvalid),
+    .mbist_start    (mbist_start),
+    .mbist_done     (mbist_done),
+    .mbist_fail     (mbist_fail),
+    .scan_en        (1'b0),
+    .scan_in        (34'd0),
+    .scan_out       (scan_out)
+  );
+
+  int  seed;
+  int  length;
+  int  expect_fail;
+  real period_ns;
+  int  report_limit = 10;
+  int  errors = 0;
+  int  start_edge;
+  int  done_edge = -1;
+  bit  done_fail;
+  int  edges;
+  int  clock_edges = 0;
+  real edge_time = 0.0;
+  real input_ns;
+
+`ifdef MEMORY_PROBE
+  // Start content of every macro, from a list that the check writes from the netlists
+  `include "memory_probe.svh"
+`endif
+
+  // The outputs that edge e takes are read where a register on the subsystem's clock tree
+  // would take them: mid-cycle in a zero-delay run, and with SDF at the clock pin of the top's
+  // reset register. There the inputs change 200 ps after that pin's edge, inside their budgets,
+  // which the constraints give against the mean clock arrival at the registers.
+`ifdef CLOCK_PROBE
+  wire register_clock;
+  `include "clock_probe.svh"
+`endif
+
+`ifdef SDF
+  string sdf_top;
+  string sdf_tile;
+  string sdf_wsum;
+
+  // Each level's SDF goes on its own instances, since OpenSTA writes one file per netlist
+  initial begin
+    if ($value$plusargs("sdf_tile=%s", sdf_tile)) begin
+      $sdf_annotate(sdf_tile, dut.u_tile0);
+      $sdf_annotate(sdf_tile, dut.u_tile1);
+      $sdf_annotate(sdf_tile, dut.u_tile2);
+      $sdf_annotate(sdf_tile, dut.u_tile3);
+    end
+    if ($value$plusargs("sdf_wsum=%s", sdf_wsum)) $sdf_annotate(sdf_wsum, dut.u_wsum);
+    if ($value$plusargs("sdf_top=%s", sdf_top)) $sdf_annotate(sdf_top, dut);
+  end
+`endif
+
+  // Output delay after the clock edge, which shows whether delays were annotated
+  always @(posedge clk) begin
+    clock_edges++;
+    edge_time = $realtime;
+  end
+
+  always @(mbist_done) begin
+    if (mbist_done === 1'b1 && clock_edges > ResetEdges + 2)
+      $display("DELAY mbist_done rose %0.0f ps after the clock edge", ($realtime - edge_time) * 1000.0);
+  end
+
+  function automatic void error(string message);
+    errors++;
+    if (errors <= report_limit) $display("ERROR %s", message);
+  endfunction
+
+  // The values seen now are the ones that edge e takes
+  function automatic void observe(int e);
+    int expected_edge;
+    expected_edge = start_edge + length;
+    if (e < FirstJudged) return;
+    if (m_beam_tvalid !== 1'b0) error($sformatf("edge %0d: m_beam_tvalid is %b", e, m_beam_tvalid));
+    if (mbist_done === 1'b1 && done_edge < 0) begin
+      done_edge = e;
+      done_fail = mbist_fail;
+    end
+    if (e < expected_edge) begin
+      if (mbist_done !== 1'b0) error($sformatf("edge %0d: mbist_done is %b before edge %0d", e, mbist_done,
+                                               expected_edge));
+      if (mbist_fail !== 1'b0) error($sformatf("edge %0d: mbist_fail is %b before edge %0d", e, mbist_fail,
+                                               expected_edge));
+    end else begin
+      if (mbist_done !== 1'b1) error($sformatf("edge %0d: mbist_done is %b, expected high from edge %0d", e,
+                                               mbist_done, expected_edge));
+      if (mbist_fail !== 1'(expect_fail)) error($sformatf("edge %0d: mbist_fail is %b, expected %0d", e,
+                                                          mbist_fail, expect_fail));
+    end
+  endfunction
+
+  task automatic drive(int e);
+    rst_n = (e >= ResetEdges);
+    mbist_start = (e == start_edge);
+  endtask
+
+  // The first edge comes after the inputs have settled, since the scan enable tree takes
+  // longer than a cycle at SS and a register would load an unknown select at the first edge
+  initial begin
+    wait (period_ns > 0.0);
+    #(SettleNs);
+    forever begin
+      #(period_ns * 0.5) clk = 1'b1;
+      #(period_ns * 0.5) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.2;
+    $display("START seed %0d: scan_out %09h, mbist_done %b, mbist_fail %b, m_beam_tvalid %b", seed, scan_out,
+             mbist_done, mbist_fail, m_beam_tvalid);
+  end
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed) || !$value$plusargs("length=%d", length) ||
+        !$value$plusargs("expect_fail=%d", expect_fail)) begin
+      $display("MBIST BENCH FAIL: +seed, +length and +expect_fail are needed");
+      $finish;
+    end
+    if (!$value$plusargs("input_ns=%f", input_ns)) input_ns = 0.2;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    start_edge = ResetEdges + 2;
+    edges = start_edge + length + HoldEdges;
+
+    // Reset at its minimum length, then a start at the first accepting edge
+    drive(0);
+    for (int e = 0; e < edges; e++) begin
+`ifdef CLOCK_PROBE
+      @(posedge register_clock);
+      observe(e);
+      #(input_ns) drive(e + 1);
+`else
+      if (e > 0) @(negedge clk);
+      observe(e);
+      drive(e);
+`endif
+    end
+
+    $display("RESET rst_n low at edges 0 to %0d, mbist_start high at edge %0d", ResetEdges - 1, start_edge);
+    if (done_edge < 0)
+      $display("MBIST mbist_done never high up to edge %0d, expected at edge %0d", edges - 1, start_edge + length);
+    else
+      $display("MBIST mbist_done first high at edge %0d (t + %0d), mbist_fail %b, expected t + %0d and %0d",
+               done_edge, done_edge - start_edge, done_fail, length, expect_fail);
+    $display("RESULT %0d edges, %0d errors", edges, errors);
+    if (errors == 0) $display("MBIST BENCH PASS");
+    else $display("MBIST BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
