@@ -144,19 +144,19 @@ the tile counted four times.
 Part                     Internal  Switching  Leakage  Total   Sign-off run
                          (mW)      (mW)       (mW)     (mW)
 =======================  ========  =========  =======  ======  ================================
-``dbf_tile``, each       22.69     5.29       0.54     28.51   T7, ``build/signoff/dbf_tile``
-``dbf_wsum``             11.64     12.61      0.04     24.29   W12, ``build/signoff/dbf_wsum``
-top's own cells          2.41      1.22       0.01     3.64    P5, ``build/signoff/dbf_top``
-subsystem, ``dbf_top``   104.79    34.98      2.19     141.96  P5, ``build/signoff/dbf_top``
+``dbf_tile``, each       22.68     5.47       0.54     28.68   T11, ``build/signoff/dbf_tile``
+``dbf_wsum``             11.64     12.61      0.04     24.29   W13, ``build/signoff/dbf_wsum``
+top's own cells          2.74      1.24       0.01     3.99    P9, ``build/signoff/dbf_top``
+subsystem, ``dbf_top``   105.10    35.73      2.21     143.0   P9, ``build/signoff/dbf_top``
 =======================  ========  =========  =======  ======  ================================
 
-Of each tile's 28.51 mW, 15.68 mW are its four history macros, most of it
+Of each tile's 28.68 mW, 15.68 mW are its four history macros, most of it
 internal power at their clock pins. These 62.7 mW of the subsystem's total rest
 on the macro's typical-only Liberty model and are therefore an estimate. The
 activity comes from a simulation without cell delays, so glitch power is not
-included. The clock networks take 2.41 mW in a tile, 2.13 mW in the
-weight-and-sum and 1.37 mW in the top. The chip's four subsystems draw about
-568 mW together under this workload.
+included. The clock networks take 2.43 mW in a tile, 2.13 mW in the
+weight-and-sum and 1.69 mW in the top. The chip's four subsystems draw about
+572 mW together under this workload.
 
 Modes
 -----

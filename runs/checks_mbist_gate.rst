@@ -39,11 +39,45 @@ fault3   3                   write-mask bit stuck disabled      high with done
 
 A fault case also fails if the macro model does not announce its fault.
 
-Results on the current netlists
--------------------------------
+Results on the released netlists
+--------------------------------
 
-The netlists in ``build/flow`` still come from the controller before the mask
-pass, whose ``mbist_done`` rises at t + 1299, while the testbench now expects
+On the final netlists of the clean ``make signoff`` at commit af16485 (tile
+run T11, weight-and-sum W13, top P9), ``make mbist-gate`` passes every case
+with the mask pass in place, at the edge that the testbench and the
+reference model give::
+
+  mbist_gate: clean  seed 1: mbist_done at t + 1939, mbist_fail 0, start scan_out 05226094f done 1 fail 0, 0.2 s, pass
+  mbist_gate: fault1 seed 1: mbist_done at t + 1939, mbist_fail 1, start scan_out 05226094f done 1 fail 0, 0.2 s, pass
+  mbist_gate: fault2 seed 1: mbist_done at t + 1939, mbist_fail 1, start scan_out 05226094f done 1 fail 0, 0.2 s, pass
+  mbist_gate: fault3 seed 1: mbist_done at t + 1939, mbist_fail 1, start scan_out 05226094f done 1 fail 0, 0.2 s, pass
+  MBIST GATE PASS (106 s)
+
+=======  ==========================  ===============  ======
+Case     First ``mbist_done``        ``mbist_fail``   Result
+=======  ==========================  ===============  ======
+clean    t + 1939, seeds 1 to 3      0                pass
+fault1   t + 1939, seeds 1 to 3      1                pass
+fault2   t + 1939, seeds 1 to 3      1                pass
+fault3   t + 1939, seeds 1 to 3      1                pass
+=======  ==========================  ===============  ======
+
+With SDF from those levels' sign-off parasitics (``make mbist-gate-sdf``, the
+clean case, on the same netlists built in a second folder from the same
+commits), both corners pass in Icarus, without timing checks::
+
+  mbist_gate: SDF SS clean  seed 1: mbist_done at t + 1939, mbist_fail 0 (887 ps after the edge), start scan_out xxxxxxxxx done x fail x, 1042.5 s, pass
+  mbist_gate: SDF FF clean  seed 1: mbist_done at t + 1939, mbist_fail 0 (507 ps after the edge), start scan_out xxxxxxxxx done x fail x, 1010.8 s, pass
+  MBIST GATE SDF PASS (1150 s)
+
+The fault cases were not run with SDF on these netlists (about 17 minutes
+each).
+
+Results on the netlists before the mask pass
+--------------------------------------------
+
+The netlists then in the build folder came from the controller before the mask
+pass, whose ``mbist_done`` rises at t + 1299, while the testbench expects
 t + 1939. They were therefore run with ``MBIST_GATE_LENGTH=1299``::
 
   mbist_gate: 99 cell types from the Liberty, 63789 instances in 3 modules, 16 macros
@@ -65,8 +99,8 @@ fault3   t + 1299, seeds 1 to 3      1                pass
 
 The old controller writes with every mask pin enabled, so a pin stuck disabled
 is found by March C- but a pin stuck enabled is never seen. The mask pass of
-the new RTL is there to find it, and fault2 is expected to pass on the rebuilt
-netlists. The Verilator build took 103 s on 2 threads (a rebuild of unchanged
+the new RTL is there to find it, and fault2 passes on the rebuilt netlists
+(above). The Verilator build took 103 s on 2 threads (a rebuild of unchanged
 inputs takes seconds) and each simulation of 1,337 edges 0.1 to 0.3 s.
 
 Failing inputs
