@@ -128,27 +128,34 @@ failed::
 That sign-off netlist named a few RVT buffers, so the flat sessions read the
 RVT views as well as the LVT and SLVT ones.
 
-Signed-off levels
------------------
+Released levels
+---------------
 
-On the databases that passed sign-off (tile run T7, weight-and-sum run W12,
-top run P5), with each level's netlist and parasitics from its whole sign-off
-run, ``make flat-timing CHECKS_JOBS=6`` passes in every mode at both corners
-(266 s)::
+On the clean ``make signoff`` at commit af16485 (tile run T11, weight-and-sum
+W13, top P9), with each level's netlist and parasitics from its whole sign-off
+run, ``make flat-timing`` passes in every mode at both corners (260 s)::
 
   mode   corner boundary setup WNS      TNS  hold WNS  overall setup WNS      TNS  hold WNS  (ps)
-  func   SS                  288.4      0.0      32.4               21.5      0.0      13.2  PASS (498 boundary endpoints, 92 s)
-  func   FF                  494.1      0.0      17.7              236.1      0.0       1.0  PASS (498 boundary endpoints, 89 s)
-  mbist  SS                  288.4      0.0      32.4               21.5      0.0      13.2  PASS (502 boundary endpoints, 90 s)
-  mbist  FF                  494.1      0.0      17.7              236.1      0.0       1.0  PASS (502 boundary endpoints, 88 s)
-  shift  SS                 3399.4      0.0      32.4              894.4      0.0      13.2  PASS (502 boundary endpoints, 86 s)
-  shift  FF                 3605.1      0.0      17.7             1449.1      0.0       1.0  PASS (502 boundary endpoints, 86 s)
-  FLAT TIMING PASS (266 s)
+  func   SS                  207.9      0.0      20.0               22.0      0.0      13.3  PASS (506 boundary endpoints, 88 s)
+  func   FF                  486.9      0.0       6.2              232.2      0.0       1.6  PASS (506 boundary endpoints, 88 s)
+  mbist  SS                  207.9      0.0      20.0               22.0      0.0      13.3  PASS (510 boundary endpoints, 85 s)
+  mbist  FF                  486.9      0.0       6.2              232.2      0.0       1.6  PASS (510 boundary endpoints, 85 s)
+  shift  SS                 3318.9      0.0      20.0              606.2      0.0      11.4  PASS (510 boundary endpoints, 87 s)
+  shift  FF                 3597.9      0.0       6.2             1299.7      0.0       1.6  PASS (510 boundary endpoints, 86 s)
+  FLAT TIMING PASS (260 s)
 
-The run before it, on top run P4, failed with -39.0 ps of boundary hold at
-SS, which led to the views being rebuilt from sign-off's parasitics (run
-record "Sign-off at every level"). The overall hold of +1.0 ps at FF lies
-inside a partition, 0.3 ps below the weight-and-sum's own sign-off figure.
+Each boundary group's figures are in the partition budgets, generated from
+this run. The run before the top's hold swaps (P8) failed the overall hold at
+FF by 1.9 ps, from ``scan_in[28]`` into the weight-and-sum's first scan flop
+of chain 28, a path that the top's own timing on the view read at +4.5 ps
+(run record "Rebuild for the mask pass, macro hold and boundary skew"). The
+overall hold of +1.6 ps at FF is again a port path into a partition.
+
+In the previous sign-off (tile T7, weight-and-sum W12, top P5) the same check
+passed with a boundary hold of +32.4 ps at SS and +17.7 ps at FF. The overall
+hold of +1.0 ps at FF there was the port path ``s_elem3_tdata[13]`` into
+``u_tile3/frame.sample[13]``, not a path inside a partition as this record
+said before.
 
 Damaged parasitics
 ------------------

@@ -100,29 +100,35 @@ boundary registers far apart::
 The tile's parasitics were estimated from placement there too, and the weight-
 and-sum's came from its sign-off extraction for the flat sessions.
 
-Signed-off levels
------------------
+Released levels
+---------------
 
-On the databases that passed sign-off (tile run T7, weight-and-sum run W12,
-top run P5), every level read with its sign-off parasitics, ``make
-level-figures`` fails on two clock figures (200 s)::
+On the clean ``make signoff`` at commit af16485 (tile run T11, weight-and-sum
+W13, top P9), every level read with its sign-off parasitics, ``make
+level-figures`` passes every figure but the boundary clock skew::
 
-  level_figures: PASS all levels SLVT share: 0.5% of 118434 cells, target at most 32%
-  level_figures: PASS placed cells: 118434 (4 x 18218 + 40352 + 5210), target about 114000 (within 15%)
-  level_figures: PASS macro paths into the macros, func SS: 400.8 ps (write.write_data[18]$_SDFF_PN0_/QN to g_history[1].ram.macro/wdata_in[50]), target at least 40 ps
-  level_figures: PASS macro paths into the macros, func FF: 580.6 ps (write.write_lower$_DFF_P_/QN to g_history[2].ram.macro/wmask_in[0]), target at least 40 ps
-  level_figures: PASS buffers in the fan-in of the macro inputs: 129 of 335 cells in a tile, target at most 1420
-  level_figures: PASS macro clock lead over the launching registers, SS: 35.3 to 52.4 ps on 568 pins, macro clock insertion 146.3 to 159.5 ps, target about 50 ps (35 to 65) on every pin
-  level_figures: FAIL macro clock lead over the launching registers, FF: 24.5 to 36.9 ps on 568 pins, macro clock insertion 79.7 to 89.3 ps, target about 50 ps (35 to 65) on every pin
-  level_figures: FAIL clock skew between boundary registers, SS: 57.7 ps, insertion 567.9 to 635.1 ps, target at most 30 ps
-  level_figures: PASS clock skew between boundary registers, FF: 28.1 ps, insertion 326.6 to 376.9 ps, target at most 30 ps
-  LEVEL FIGURES FAIL (2 figures failed, 0 problems, 200 s)
+  level_figures: PASS all levels SLVT share: 1.0% of 118299 cells, target at most 32%
+  level_figures: PASS placed cells: 118299 (4 x 18166 + 40352 + 5283), target about 114000 (within 15%)
+  level_figures: PASS macro paths into the macros, setup, func SS: 265.8 ps (write.write_lower$_DFF_P_/QN to g_history[2].ram.macro/wmask_in[0]), target at least 40 ps
+  level_figures: PASS macro paths into the macros, hold, func SS: 119.7 ps (address.read_address[8]$_DFF_P_/QN to g_history[1].ram.macro/raddr_in[2]), target at least 40 ps
+  level_figures: PASS macro paths out of the macros, hold, func SS: 54.3 ps (g_history[2].ram.macro/rdata_out[28] to g_history[2].ram.read_data[28]$_DFF_P_/D), target at least 40 ps
+  level_figures: PASS macro paths into the macros, hold, func FF: 43.9 ps (address.read_address[8]$_DFF_P_/QN to g_history[1].ram.macro/raddr_in[2]), target at least 40 ps
+  level_figures: PASS macro paths out of the macros, hold, func FF: 102.6 ps (g_history[2].ram.macro/rdata_out[28] to g_history[2].ram.read_data[28]$_DFF_P_/D), target at least 40 ps
+  level_figures: PASS buffers in the fan-in of the macro inputs: 178 of 425 cells in a tile, target at most 1420
+  level_figures: PASS macro clock lead over the launching registers, SS: 96.9 to 108.9 ps on 568 pins, macro clock insertion 152.5 to 161.6 ps, target at least 45 ps on every pin
+  level_figures: PASS macro clock lead over the launching registers, FF: 62.5 to 69.1 ps on 568 pins, macro clock insertion 85.0 to 89.8 ps, target at least 45 ps on every pin
+  level_figures: FAIL clock skew between boundary registers, SS: 38.2 ps, insertion 719.9 to 787.4 ps, target at most 30 ps
+  level_figures: FAIL clock skew between boundary registers, FF: 40.0 ps, insertion 416.8 to 479.5 ps, target at most 30 ps
 
-Utilization is 58.5% in the tile and 66.4% in the weight-and-sum after
-routing, against 55.8% and 61.7% at the floorplan, and the SLVT share is 0.2%,
-1.0% and 0.2% at the three levels. Both failures are listed in
-``signoff/pending``. The run before, on top run P4, read 133.1 ps of boundary
-skew at SS and 59.0 ps at FF.
+The setup of the macro paths passes too (+497.9 ps into and +654.1 and
++667.7 ps out of the macros). The macro paths now have hold figures beside
+setup, and the lead's target is at least 45 ps on every pin, the lead that
+gives 40 ps of hold at FF (design specification, Macro pin hold); before, it
+was about 50 ps at both corners. Utilization is 58.4% in the tile and 66.4%
+in the weight-and-sum after routing. The skew is listed in
+``signoff/pending`` with its cause. The sign-off before (tile T7,
+weight-and-sum W12, top P5) read a lead of 24.5 to 36.9 ps at FF and a skew
+of 57.7 ps at SS and 28.1 ps at FF.
 
 Damaged flavours
 ----------------
