@@ -59,6 +59,15 @@ well, in 289 s::
   scan_shift: simulation of 1465 shift edges took 252 s
   SCAN SHIFT PASS (289 s)
 
+On the clean ``make signoff`` at commit af16485 (tile T11, weight-and-sum
+W13, top P9) every chain shifts again, with 303 flops in each tile chain, 445
+in each weight-and-sum chain and 239 in each top chain::
+
+  scan_shift: traced 34 chains of 239 to 445 flops, 10898 scan flops, at most 800 a chain
+  scan_shift: 101 cell types from the Liberty, 63810 instances in 3 modules
+  scan_shift: simulation of 1465 shift edges took 214 s
+  SCAN SHIFT PASS (247 s)
+
 Broken chain
 ------------
 
