@@ -46,7 +46,7 @@ weight-and-sum's W13 and the top's P9, which the clean build reproduced.
 | Beam interval | at most 8 cycles | 8 | bench run workload |
 | Latency, port to beam | at most 32 cycles | 25 | bench run latency |
 | Cells, all levels | about 114,000 | 118,299 (tile 18,166, weight-and-sum 40,352, top 5,283) | runs/checks_level_figures.rst |
-| Utilization | 56% tile, 62% weight-and-sum | 55.8% and 61.7% at floorplan, 58.4% and 66.4% routed | runs/checks_level_figures.rst |
+| Utilization | 56% tile, 62% weight-and-sum | 56.0% and 61.7% at floorplan, 58.4% and 66.4% routed | runs/checks_level_figures.rst |
 | Outline | about 3:1, channels at most 10 um | 359.96 x 120.42 um, 2.99:1, channels 2.70, 9.72 and 5.0 um | specification, RTL freeze |
 | SLVT share | at most 32% | 1.0% of all cells | runs/checks_level_figures.rst |
 | Static IR drop | 3% per rail (1% + 2%) | partitions 0.37% / 0.48% and 0.37% / 0.35% (VDD / VSS); top VDD 0.76%, VSS 1.74%; worst of each level added 1.13% and 2.22% | runs/closure_rebuild.rst |
