@@ -174,3 +174,27 @@ on the figure (views from the partitions' sign-off SPEF in run P5, the BUFx8
 drivers with views at their edge, and the trim), and it stays in
 ``signoff/pending``. A trim per port register group, or views that carry
 each port register's own latency, would be the next step.
+
+Clean build
+-----------
+
+``make -j2 signoff`` in a fresh clone at commit af16485 took 93 minutes and
+reproduced runs T11, W13 and P9 figure for figure: the three netlists are the
+same files, and sign-off's figures equal those recorded in
+``runs/signoff.csv``::
+
+  SIGNOFF PASS dbf_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dbf_wsum: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dbf_top: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+  SCAN SHIFT PASS (247 s)
+  FLAT TIMING PASS (260 s)
+  LEVEL FIGURES FAIL (2 figures failed, 0 problems, 198 s)
+  RESET XCHECK PASS
+  check_floorplan: 0 failed
+  proofs: PASS
+  own-checks: FAIL: level-figures
+
+The level figures fail on the boundary skew alone. ``make mbist-gate`` was not
+yet among the own checks at that commit and was run by itself on the same
+netlists (``MBIST GATE PASS``), and ``make handoff`` wrote its 36 files from
+that build in 2.5 minutes.
