@@ -675,9 +675,11 @@ RTL freeze
 The RTL is frozen at commit 7727614, the last change to ``rtl/``. From then
 on an RTL change needs a reason from a report, a review row or a failing
 test, and CI keeps checking line and branch coverage against the 90% target.
-One change has been made since, at commit f36a08c for review row S5: the
-self-test's mask pass, which widens the tile ports ``bist_write`` and
-``bist_invert`` to two bits and adds no cell to the macro inputs. Every level
+One change has been made since, for review row S5: the self-test's mask pass
+(commit f36a08c, with the write enable taken from the registered halves in
+cf755b4, so that every tile input still goes straight to a register). It
+widens the tile ports ``bist_write`` and ``bist_invert`` to two bits and adds
+no cell to the macro inputs. Every level
 was rebuilt from it on the outline below.
 
 The outline below is what the frozen netlists give at the utilization

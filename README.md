@@ -68,8 +68,8 @@ Closed:
 - Bit-exact reference model (`model/`, `make model`) of both interpolator
   orders and of the memory self-test.
 - RTL of every unit at full size, frozen at commit 7727614, with one change
-  since for review row S5 (commit f36a08c, the self-test's mask pass;
-  specification, RTL freeze). The tile is parabolic (`runs/synthesis_mapping.rst`).
+  since for review row S5 (commits f36a08c and cf755b4, the self-test's mask
+  pass; specification, RTL freeze). The tile is parabolic (`runs/synthesis_mapping.rst`).
 - The outline fixed at RTL freeze, held by the locked limits and the
   floorplan check.
 - Self-checking bench with 11 runs against the model, coverage and mutants at
