@@ -104,27 +104,30 @@ same logic as the other three on the same controller outputs. The only
 assumption taken from the interface is ``scan_en`` low, as in functional use
 (P11).
 
-``make proofs`` took 15 minutes, with these
+``make proofs`` took 6 minutes on three cores of a shared machine, with these
 result lines (SBY's clock time of each task in brackets)::
 
-  history_write_gate_reset_high: [run] DONE (PASS, rc=0)            (141 s)
-  history_write_gate_reset_low: [run] DONE (PASS, rc=0)             (152 s)
-  tile_lane_rule: [run] DONE (PASS, rc=0)                           (0 s)
-  tile_mu_g1_bit15: [run] DONE (PASS, rc=0)                         (4 s)
-  tile_offset_copy_bank: [run] DONE (PASS, rc=0)                    (17 s)
-  tile_write_enable_reset_lost: [run_pins] DONE (PASS, rc=0)        (0 s)
-  tile_write_enable_reset_lost: [run_functional] DONE (PASS, rc=0)  (1 s)
-  tile_write_enable_reset_lost: [run_top] DONE (PASS, rc=0)         (8 s)
-  top_offset_write_copy: [run] DONE (PASS, rc=0)                    (0 s)
-  top_word_clock_inverted: [run_rule] DONE (PASS, rc=0)             (1 s)
-  top_word_clock_inverted: [run_word] DONE (PASS, rc=0)             (18 s)
-  wsum_invalid_samples: [run] DONE (PASS, rc=0)                     (572 s)
-  wsum_lane3_valid_high: [run] DONE (PASS, rc=0)                    (1 s)
+  history_write_gate_reset_high: [run] DONE (PASS, rc=0)              (144 s)
+  history_write_gate_reset_low: [run] DONE (PASS, rc=0)               (150 s)
+  tile_lane_rule: [run] DONE (PASS, rc=0)                             (0 s)
+  tile_mu_g1_bit15: [run] DONE (PASS, rc=0)                           (2 s)
+  tile_offset_copy_bank: [run] DONE (PASS, rc=0)                      (15 s)
+  tile_write_enable_reset_lost: [run_pins] DONE (PASS, rc=0)          (0 s)
+  tile_write_enable_reset_lost: [run_functional] DONE (PASS, rc=0)    (1 s)
+  tile_write_enable_reset_lost: [run_top] DONE (PASS, rc=0)           (6 s)
+  top_offset_write_copy: [run] DONE (PASS, rc=0)                      (0 s)
+  top_word_clock_inverted: [run_rule] DONE (PASS, rc=0)               (1 s)
+  top_word_clock_inverted: [run_word] DONE (PASS, rc=0)               (14 s)
+  wsum_invalid_samples: [run_frame] DONE (PASS, rc=0)                 (0 s)
+  wsum_invalid_samples: [run_samples] DONE (PASS, rc=0)               (3 s)
+  wsum_lane3_valid_high: [run] DONE (PASS, rc=0)                      (0 s)
   proofs: PASS
 
-The k-induction proofs (``functional``, ``top`` and ``wsum_invalid_samples``)
-run on smtbmc with z3. The rest run on abc pdr. Auxiliary assertions are proved
-with the rest, so a wrong one fails the proof rather than weakening it.
+The k-induction proofs (tasks ``functional`` and ``top`` of
+``tile_write_enable_reset_lost`` and task ``samples`` of
+``wsum_invalid_samples``) run on smtbmc with z3. The rest run on abc pdr.
+Auxiliary assertions are proved with the rest, so a wrong one fails the proof
+rather than weakening it.
 
 Each proof was also run once on a bad input, with ``PROOFS_DIR`` pointing at a
 changed copy, and failed as it must:
@@ -146,6 +149,74 @@ Proof                               Change                                      
 
 With the first change ``make proofs`` ends with ``proofs: FAIL:
 tile_mu_g1_bit15`` and exit status 1.
+
+Run time of the invalid-sample proof
+------------------------------------
+
+``wsum_invalid_samples`` took 1,401 s of its 1,800 s time-out in a clean
+``make signoff`` on another machine, so a slower machine would have failed it
+on the time-out. The proof was one k-induction on smtbmc z3 at depth 14,
+and most of its time went into the base case, a bounded check of both copies
+of the weight-and-sum 14 cycles deep in which each step costs more than the one
+before::
+
+  engine_0.induction: ##   0:02:01  Temporal induction successful.
+  engine_0.basecase: ##   0:00:43  Checking assertions in step 8..
+  engine_0.basecase: ##   0:06:20  Checking assertions in step 12..
+  engine_0.basecase: ##   0:08:42  Status: passed
+
+The deep induction is needed for the frame rule, which says that a frame is
+sent only when the accumulator has summed valid samples only (``beam_send``
+implies ``sum_clean``). The frame control keeps no state that says which of
+the earlier slots were valid, so the rule only becomes inductive over a whole
+frame and its pipeline. Run alone on the old model, the induction fails on
+that assertion at depth 8 and passes at depth 12.
+
+We split the proof into two tasks that together prove the same claim. Task
+``frame`` proves the frame rule on one copy of the weight-and-sum on abc pdr,
+which finds the frame invariant itself in 0.06 s. Task ``samples`` is the old
+miter with the frame rule as an assumption, and with two more helper
+assertions that carry equal multiplier operands down to the product stage. The
+rule reads only the lane controls of the first copy and the valid tags, and in
+both tasks these see free inputs through the same launch registers, so the
+rule holds in every reachable state of the miter. Both tasks take the valid
+tags from one module. Nothing was cut from the miter, and the beam assertions
+are unchanged. The helper assertions are now inductive in one step. Task
+``samples`` runs at depth 4 to keep the base case short.
+
+========================  ===================  ===========  ==========  =======================================
+Proof                     Engine               Time before  Time after  Machine state
+========================  ===================  ===========  ==========  =======================================
+``wsum_invalid_samples``  smtbmc z3, depth 14  1,401 s                  clean ``make signoff``, another machine
+``wsum_invalid_samples``  smtbmc z3, depth 14  522 s                    this machine, 15 cores, other jobs
+                                                                        running, load average 4 to 6
+task ``frame``            abc pdr                           0 s         this machine, proofs held to three
+                                                                        cores, load average 2 to 3
+task ``samples``          smtbmc z3, depth 4                3 s         the same
+make target                                    523 s        3.4 s       this machine, as in the rows above
+========================  ===================  ===========  ==========  =======================================
+
+The time-out stays at 1,800 s. SBY ends a task that reaches it with a non-zero
+status, so ``make proofs`` fails. A failed induction step also fails it, as
+``UNKNOWN`` with status 4. The split proof was run once on each of three bad
+inputs, in a changed copy of the RTL or of the proof, and failed every time
+with make status 2:
+
+===========  ==============================================  =============================================
+Task         Change                                          Report
+===========  ==============================================  =============================================
+``frame``    frame sent even when marked bad                 ``returned FAIL``, frame rule at step 14
+             (``dbf_wsum_frame``)
+``samples``  slot 5 free in the second copy even when valid  ``returned FAIL for basecase``, sample
+                                                             assertions at step 2
+``samples``  accumulator never restarted                     ``returned FAIL for induction``, sum
+             (``dbf_wsum_accumulate``)                       assertion, ``DONE (UNKNOWN, rc=4)``
+===========  ==============================================  =============================================
+
+With the first change task ``samples`` still passes, since it assumes the
+broken rule, and task ``frame`` fails the proof. The third fault lies past the
+reach of the short base case, so it shows as a failed induction step rather
+than as a trace from reset.
 
 Mutant check figures
 --------------------

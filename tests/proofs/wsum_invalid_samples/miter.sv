@@ -1,6 +1,7 @@
 // Beam of the weight-and-sum against the samples of invalid lane cycles, which the second copy
 // takes freely. The weight banks and the complex multiplies are cut out, so the proof holds for
-// any weights and any two-stage multiplier, and the helper assertions make it inductive.
+// any weights and any two-stage multiplier. The frame rule is assumed here and proved on one copy
+// by task frame, which leaves the helper assertions inductive in one step.
 module wsum_invalid_samples_miter (
   input logic               clk,
   input logic               rst_n_d,
@@ -171,20 +172,23 @@ module wsum_invalid_samples_miter (
     operands_equal_2 <= operands_equal_1;
   end
 
-  // Valid tags beside the lane pipeline: input register, weight select, half products, product
+  // Valid tags
   logic [3:0] tag_sample;
   logic [3:0] tag_held;
   logic [3:0] tag_half;
   logic [3:0] tag_product;
   logic       sum_clean;
 
-  always_ff @(posedge clk) begin
-    tag_sample <= y_valid;
-    tag_held <= tag_sample;
-    tag_half <= tag_held;
-    tag_product <= tag_half;
-    sum_clean <= (u_first.u_accumulate.accumulate_first || sum_clean) && (&tag_product);
-  end
+  wsum_valid_tags u_tags (
+    .clk              (clk),
+    .y_valid          (y_valid),
+    .accumulate_first (u_first.u_accumulate.accumulate_first),
+    .tag_sample       (tag_sample),
+    .tag_held         (tag_held),
+    .tag_half         (tag_half),
+    .tag_product      (tag_product),
+    .sum_clean        (sum_clean)
+  );
 
   // Equal weights
   always_comb begin
@@ -217,16 +221,22 @@ module wsum_invalid_samples_miter (
       assert (!tag_sample[k] || u_second.g_lane[k].u_lane.sample_q == u_first.g_lane[k].u_lane.sample_q);
       assert (!tag_held[k] || u_second.g_lane[k].u_lane.held_i == u_first.g_lane[k].u_lane.held_i);
       assert (!tag_held[k] || u_second.g_lane[k].u_lane.held_q == u_first.g_lane[k].u_lane.held_q);
+      assert (!tag_half[k] || operands_equal_1[k]);
+      assert (!tag_product[k] || operands_equal_2[k]);
       assert (!tag_product[k] || u_second.product_i[k] == u_first.product_i[k]);
       assert (!tag_product[k] || u_second.product_q[k] == u_first.product_q[k]);
     end
   end
 
-  // The accumulator of a sent frame has summed valid samples only
+  // Equal sums while the accumulator holds valid samples only
   always_comb begin
     assert (!sum_clean || u_second.u_accumulate.sum_i == u_first.u_accumulate.sum_i);
     assert (!sum_clean || u_second.u_accumulate.sum_q == u_first.u_accumulate.sum_q);
-    assert (!u_first.beam_send || sum_clean);
+  end
+
+  // Frame rule, proved by task frame
+  always_comb begin
+    assume (!u_first.beam_send || sum_clean);
   end
 
   // Beam outputs
