@@ -2,6 +2,9 @@
 #
 # MBIST_GATE_LENGTH replaces the mbist_done edge that the top-level testbench
 # expects, for netlists of an earlier controller.
+#
+# MBIST_GATE_PATCH applies one fault patch to a copy of the macro model and runs
+# it as the only case, which must end with mbist_fail.
 
 MBIST_GATE_TOP ?= $(FLOW_BUILD)/dbf_top/6_final.v
 MBIST_GATE_TILE ?= $(FLOW_BUILD)/dbf_tile/6_final.v
@@ -10,6 +13,7 @@ MBIST_GATE_OUT ?= build/checks/mbist_gate
 MBIST_GATE_SEEDS ?= 1 2 3
 MBIST_GATE_LENGTH ?=
 MBIST_GATE_JOBS ?= 2
+MBIST_GATE_PATCH ?=
 
 # Delays from the sign-off parasitics in Icarus, about 20 minutes a simulation
 MBIST_GATE_SIGNOFF ?= build/signoff
@@ -18,7 +22,8 @@ MBIST_GATE_CORNERS ?= SS FF
 MBIST_GATE_SDF_CASES ?= clean
 
 mbist_gate_inputs = --dbf_top $(MBIST_GATE_TOP) --dbf_tile $(MBIST_GATE_TILE) --dbf_wsum $(MBIST_GATE_WSUM) \
-  --jobs $(MBIST_GATE_JOBS) $(if $(strip $(MBIST_GATE_LENGTH)),--length $(MBIST_GATE_LENGTH))
+  --jobs $(MBIST_GATE_JOBS) $(if $(strip $(MBIST_GATE_LENGTH)),--length $(MBIST_GATE_LENGTH)) \
+  $(if $(strip $(MBIST_GATE_PATCH)),--patch $(MBIST_GATE_PATCH))
 
 .PHONY: mbist-gate mbist-gate-sdf
 
@@ -27,5 +32,5 @@ mbist-gate:
 
 mbist-gate-sdf:
 	$(PYTHON) scripts/mbist_gate.py $(mbist_gate_inputs) --seeds $(firstword $(MBIST_GATE_SEEDS)) \
-	  --cases $(MBIST_GATE_SDF_CASES) --sdf $(MBIST_GATE_CORNERS) --signoff $(MBIST_GATE_SIGNOFF) \
-	  --views $(MBIST_GATE_VIEWS) --out $(MBIST_GATE_OUT)/sdf
+	  $(if $(strip $(MBIST_GATE_PATCH)),,--cases $(MBIST_GATE_SDF_CASES)) --sdf $(MBIST_GATE_CORNERS) \
+	  --signoff $(MBIST_GATE_SIGNOFF) --views $(MBIST_GATE_VIEWS) --out $(MBIST_GATE_OUT)/sdf

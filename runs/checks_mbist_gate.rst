@@ -70,8 +70,9 @@ commits), both corners pass in Icarus, without timing checks::
   mbist_gate: SDF FF clean  seed 1: mbist_done at t + 1939, mbist_fail 0 (507 ps after the edge), start scan_out xxxxxxxxx done x fail x, 1010.8 s, pass
   MBIST GATE SDF PASS (1150 s)
 
-The fault cases were not run with SDF on these netlists (about 17 minutes
-each).
+The cases fault1 to fault3 were not run with SDF on these netlists (about 17
+minutes each). The three fault patches of the macro model were, at SS, and are
+described in the section on fault patches with SDF below.
 
 Results on the netlists before the mask pass
 --------------------------------------------
@@ -208,6 +209,82 @@ The delay is the time from the clock edge at the port to the rise of
 ``mbist_done``, which shows that the delays were annotated (it is 0 in the
 zero-delay runs). Most of each run, about 14 minutes, goes to ``$sdf_annotate`` at time zero,
 against about one minute for the same bench on the kit models without SDF.
+
+Fault patches with SDF
+----------------------
+
+The fault patches of the macro model in ``tests/faults`` put one fault into all
+16 macros, where the cases fault1 to fault3 put theirs into two:
+
+* ``mbist_stuck_bit``: bit 37 of word 63 reads as 0.
+* ``mbist_mask_stuck_enabled``: write-mask bit 19 is stuck enabled.
+* ``mbist_mask_stuck_disabled``: write-mask bit 50 is stuck disabled, and its
+  cells hold 0.
+
+The script had no way to run them, since it always compiled
+``tb/fakeregfile_64x64.sv`` as it stands. ``MBIST_GATE_PATCH`` (``--patch``)
+now applies one patch to a copy of the model in the work folder and runs it as
+the only case, without ``+memory_fault``, so it must end with ``mbist_fail``
+high at the expected ``mbist_done`` edge. A patch that changes any other file,
+or that does not apply without fuzz, fails before any tool runs. Without the
+variable both targets run the same cases as before.
+
+We ran the three patches at SS side by side, one core each, on the final
+netlists of the clean ``make signoff`` at commit af16485 (tile run T11,
+weight-and-sum W13, top P9), which are the files in
+``build/flow/<level>/6_final.v``. The SDF came from the sign-off parasitics
+``build/signoff/<level>/parasitics/SS.spef``, whose bodies equal the final
+SPEF of each level, and from the partition views in ``build/flow/abstract``::
+
+  make mbist-gate-sdf MBIST_GATE_PATCH=tests/faults/mbist_stuck_bit.patch MBIST_GATE_CORNERS=SS \
+    MBIST_GATE_JOBS=1 MBIST_GATE_OUT=build/checks/mbist_sdf_faults/mbist_stuck_bit
+
+The other two were run the same way, each with its own folder. The stuck-bit
+run printed::
+
+  mbist_gate: dbf_top SS SDF in 7 s, 7492 arcs, 3510 conditional arcs, 11488 wires, 0 macro wires, 957 timing checks, 5 blocks
+  mbist_gate: dbf_tile SS SDF in 10 s, 29082 arcs, 34359 conditional arcs, 41300 wires, 832 macro wires, 1838 timing checks, 4 blocks
+  mbist_gate: dbf_wsum SS SDF in 18 s, 79292 arcs, 76182 conditional arcs, 96351 wires, 0 macro wires, 2734 timing checks, 0 blocks
+  mbist_gate: macro read delay at SS 218 ps
+  mbist_gate: Icarus build at SS, 88 notes that timing checks are not supported
+  mbist_gate: SDF SS mbist_stuck_bit seed 1: mbist_done at t + 1939, mbist_fail 1 (887 ps after the edge), start scan_out xxxxxxxxx done x fail x, 793.9 s, pass
+  MBIST GATE SDF PASS (850 s)
+
+=============================  ==========  ==============  =====================  ==========  =====  ======
+Patch                          First done  ``mbist_fail``  ``mbist_done`` delay   Simulation  Total  Result
+=============================  ==========  ==============  =====================  ==========  =====  ======
+``mbist_stuck_bit``            t + 1939    1               887 ps                 794 s       850 s  pass
+``mbist_mask_stuck_enabled``   t + 1939    1               887 ps                 800 s       857 s  pass
+``mbist_mask_stuck_disabled``  t + 1939    1               887 ps                 818 s       874 s  pass
+=============================  ==========  ==============  =====================  ==========  =====  ======
+
+In every run ``mbist_done`` first rose at edge 1945 (t + 1939), the edge of
+the clean run and of the testbench. ``mbist_fail`` rose at the same edge, and
+the bench counted no error over 1,977 edges. The total includes the three SDF files
+and the Icarus build, and each run peaked at 2.7 GB. We saw no message from
+``$sdf_annotate`` at run time, and any simulator line that the script does not
+read would have failed the run. OpenSTA printed only its 30 notes a level about
+timing groups from output ports.
+
+Icarus 13.0 still does not support the kit's timing checks. It printed the 88
+compile notes ``warning: Timing checks are not supported.``, and the 5,529
+timing checks in the three SDF files were left out before annotation. No setup
+or hold check ran in these runs.
+
+The same patches pass in the zero-delay run (``make mbist-gate`` with
+``MBIST_GATE_PATCH`` and ``MBIST_GATE_SEEDS=1``, about 150 s each, almost all
+of it the Verilator build). A patch that changes only the first comment line of
+the model fails, as does a patch of another file::
+
+  mbist_gate: mbist_no_fault seed 1: mbist_done at t + 1939, mbist_fail 0, start scan_out 05226094f done 1 fail 0, 0.3 s, FAIL
+  MBIST GATE FAIL: mbist_no_fault seed 1: edge 1945: mbist_fail is 0, expected 1 and 4 more (154 s)
+  MBIST GATE SDF FAIL: ValueError: tests/faults/reset_lost.patch changes ['rtl/dbf_mbist_ctrl.sv'], expected tb/fakeregfile_64x64.sv alone (0 s)
+
+Only SS and seed 1 were run with the patches. FF was not run, and the cases
+fault1 to fault3 still have no SDF run on these netlists. The limits of the
+SDF runs listed below apply here as well. The macro read delay comes from the
+Liberty of the abstract macro model, so the timing around the macros is an
+estimate.
 
 Not checked
 -----------
