@@ -25,6 +25,10 @@ abstract_prerequisite = $(if $(filter 1,$(TOP_BUILD_PARTITIONS)),$(call abstract
 abstract_views = $(ABSTRACT_BUILD)/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_BUILD)/$(1)_$(corner).lib $(ABSTRACT_BUILD)/$(1)_$(corner).latency)
 TOP_VIEWS = $(foreach partition,$(TOP_PARTITIONS),$(call abstract_views,$(partition)))
 
+# The stages before the clock tree read the views' LEF and Liberty only, not
+# the latencies that the tree is balanced to
+TOP_PLACE_VIEWS = $(filter-out %.latency,$(TOP_VIEWS))
+
 # The partitions' RTL is read for their ports alone
 dbf_top_RTL = $(sort $(wildcard rtl/*.sv))
 dbf_top_BLACK_BOXES = $(foreach partition,$(TOP_PARTITIONS),--blackboxed-module $(partition))
@@ -100,7 +104,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.sig
 TOP_LOAD = flow/load.tcl flow/top_load.tcl
 
 $(TOP_BUILD)/2_floorplan.sig: FORCE | $(TOP_BUILD)/1_synth.v $(TOP_VIEWS)
-	$(call top_signature,$(TOP_BUILD),2_floorplan,$(TOP_BUILD)/1_synth.v $(TOP_VIEWS) $(TOP_LOAD) flow/top_floorplan.tcl flow/floorplan_util.tcl flow/scan_replace.tcl constraints/dbf_top.sdc,$(top_env))
+	$(call top_signature,$(TOP_BUILD),2_floorplan,$(TOP_BUILD)/1_synth.v $(TOP_PLACE_VIEWS) $(TOP_LOAD) flow/top_floorplan.tcl flow/floorplan_util.tcl flow/scan_replace.tcl constraints/dbf_top.sdc,$(top_env))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.sig
 	$(call top_openroad,top_floorplan,2_floorplan)
@@ -114,7 +118,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.sig
 
 # Placement
 $(TOP_BUILD)/4_place.sig: FORCE | $(TOP_BUILD)/3_pdn.odb
-	$(call top_signature,$(TOP_BUILD),4_place,$(TOP_BUILD)/3_pdn.odb $(TOP_VIEWS) $(TOP_LOAD) flow/top_place.tcl flow/top_scan_stitch.tcl flow/report.tcl constraints/dbf_top.sdc,$(top_env))
+	$(call top_signature,$(TOP_BUILD),4_place,$(TOP_BUILD)/3_pdn.odb $(TOP_PLACE_VIEWS) $(TOP_LOAD) flow/top_place.tcl flow/top_scan_stitch.tcl flow/report.tcl constraints/dbf_top.sdc,$(top_env))
 
 $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/4_place.sig
 	$(call top_openroad,top_place,4_place)

@@ -76,11 +76,42 @@ if {$corner eq "SS"} {
 }
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
-# Mean clock arrival at the partition's registers, which the top's tree is
-# balanced to
-set latency [mean_clock_arrival clk]
+# Clock arrival at the port registers, midway between the earliest and the
+# latest, which the top's tree is balanced to. These are the registers at the
+# partition's end of every boundary path; the level's mean over all registers
+# can lie several ps from them. The scan enable reaches every flop and ends
+# no boundary path between registers, so it is left out.
+set port_ends {}
+set inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {clk scan_en}} {
+    lappend inputs $port
+  }
+}
+foreach path_end [find_timing_paths -path_delay max -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_ends [[$path_end pin] instance] 1
+}
+foreach path_end [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 100000 -endpoint_path_count 1] {
+  dict set port_ends [[[[$path_end path] start_path] pin] instance] 1
+}
+set times {}
+foreach register [dict keys $port_ends] {
+  foreach pin [get_pins -of_objects $register -filter "is_clock == 1"] {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $arrival clk]} {
+      lappend times [sta::time_sta_ui [lindex [dict values [dict get $arrival clk]] 0]]
+    }
+  }
+}
+if {![llength $times]} {
+  error "abstract: no port register found in $design"
+}
+set earliest [tcl::mathfunc::min {*}$times]
+set latest [tcl::mathfunc::max {*}$times]
+set latency [expr {($earliest + $latest) / 2}]
 set handle [open $out/${design}_$corner.latency w]
 puts $handle [format "%.2f" $latency]
 close $handle
-puts [format "abstract: %s %s, clock %s at %d ps transition, parasitics %s, mean register latency %.1f ps" $design $corner \
-  [expr {$tree_built ? "propagated" : "ideal"}] $clock_transition $parasitics $latency]
+puts [format "abstract: %s %s, clock %s at %d ps transition, parasitics %s, port registers %d from %.1f to %.1f ps, mean of all registers %.1f ps" \
+  $design $corner [expr {$tree_built ? "propagated" : "ideal"}] $clock_transition $parasitics [llength $times] $earliest $latest \
+  [mean_clock_arrival clk]]

@@ -171,49 +171,6 @@ proc midpoints {offsets} {
   return $found
 }
 
-# Balance to within half a delay buffer. The register tree's root, the loads
-# of the clock port's net beside the partitions' trunk, gets delay while some
-# partition is late, then each early partition gets its own in front of its
-# clock pin. Those are BUFx8 like the trunk's repeaters, so that every
-# partition pin sees the edge that its timing view was written for; an x2
-# buffer there gave 52 to 77 ps of transition at SS.
-proc balance {label} {
-  set block [ord::get_db_block]
-  set clock_net [[$block findBTerm clk] getNet]
-  set trunk [$block findInst partition_clock_root]
-  set step 15.0
-  set inserted 0
-  set offsets [clock_offsets]
-  for {set count 0} {$count < 60} {incr count} {
-    set late [tcl::mathfunc::max {*}[dict values [midpoints $offsets]]]
-    if {$late <= $step / 2} break
-    set root_loads {}
-    foreach iterm [$clock_net getITerms] {
-      if {[$iterm getInst] ne $trunk && [$iterm isInputSignal]} {
-        lappend root_loads $iterm
-      }
-    }
-    insert_delay $root_loads ${label}_register_clock_delay_$inserted 4
-    incr inserted
-    set offsets [clock_offsets]
-    set step [expr {max(5.0, $late - [tcl::mathfunc::max {*}[dict values [midpoints $offsets]]])}]
-  }
-  foreach inst [partition_instances] {
-    set name [$inst getName]
-    set branch_input [$inst findITerm clk]
-    for {set count 0} {$count < 60} {incr count} {
-      set offset [dict get [midpoints $offsets] $name]
-      if {$offset >= -$step / 2} break
-      insert_delay [list $branch_input] ${label}_${name}_clock_delay_$inserted 8
-      incr inserted
-      set offsets [clock_offsets]
-      set step [expr {max(5.0, [dict get [midpoints $offsets] $name] - $offset)}]
-    }
-  }
-  puts "clock: $label inserted $inserted delay buffers, last step [format %.1f $step] ps"
-  return $offsets
-}
-
 # Skew across every boundary path, at each corner
 proc report_boundary_skew {stage} {
   global corners out
@@ -242,4 +199,135 @@ proc report_boundary_skew {stage} {
     puts $line
   }
   close $handle
+}
+
+# Clock units: each partition, and each group of the top's registers behind
+# its head buffer clock_group_NAME. Each unit ends a branch of the top's tree
+# and has buffers of its own between the shared tree and its registers.
+proc clock_groups {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_group_(.+)$} [$inst getName] -> name]} {
+      dict set found $name $inst
+    }
+  }
+  return $found
+}
+
+# Register clock pins below a buffer, through buffers, inverters and clock
+# gates, by the timer's names
+proc sinks_below {inst} {
+  set found {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach output [$current getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]]} {
+          lappend queue $load
+        } elseif {[[$load getMaster] isSequential] && ![[$load getMaster] isBlock]} {
+          lappend found [string map {\\ {}} [$load getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The registers that stand for a group: those at the end of a boundary path,
+# or all of them in a group that has none
+proc group_pins {} {
+  global group_pin_cache
+  if {[info exists group_pin_cache]} {
+    return $group_pin_cache
+  }
+  set boundary {}
+  dict for {name pairs} [boundary_pairs] {
+    foreach pair $pairs {
+      foreach end $pair {
+        if {[lindex $end 1] eq ""} {
+          dict set boundary [get_full_name [lindex $end 0]] 1
+        }
+      }
+    }
+  }
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  set group_pin_cache {}
+  dict for {group head} [clock_groups] {
+    set names [lsearch -all -inline -not [sinks_below $head] {}]
+    set chosen [lmap name $names {expr {[dict exists $boundary $name] ? $name : [continue]}}]
+    if {![llength $chosen]} {
+      set chosen $names
+    }
+    dict set group_pin_cache $group [lmap name $chosen {expr {[dict exists $pins $name] ? [dict get $pins $name] : [continue]}}]
+  }
+  return $group_pin_cache
+}
+
+# Each unit's clock arrival by corner: a partition's pin plus its view's
+# latency, a group's mean over the registers that stand for it
+proc unit_arrivals {} {
+  global corners clock_parasitics
+  if {$clock_parasitics ne ""} {
+    estimate_parasitics $clock_parasitics
+  }
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach corner $corners {
+    foreach inst [partition_instances] {
+      dict set arrivals $corner [$inst getName] [partition_arrival $inst $corner]
+    }
+    dict for {group pins} [group_pins] {
+      set times [lmap pin $pins {clock_arrival $pin $corner}]
+      dict set arrivals $corner $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+  }
+  return $arrivals
+}
+
+proc report_units {label arrivals} {
+  dict for {corner values} $arrivals {
+    set latest [tcl::mathfunc::max {*}[dict values $values]]
+    set line [format "clock: %-9s %s latest %.1f ps, units" $label $corner $latest]
+    dict for {name time} $values {
+      append line [format " %s %+.1f" $name [expr {$time - $latest}]]
+    }
+    puts $line
+  }
+}
+
+# Buffers that serve one unit alone, nearest the unit first: the one that
+# drives its pin or group, and above it each that drives nothing else
+proc private_buffers {unit} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $unit]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+    set net [[$inst findITerm clk] getNet]
+  } else {
+    set net [[[dict get [clock_groups] $unit] findITerm Y] getNet]
+  }
+  set found {}
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || ([llength $found] && $loads > 1)} {
+      break
+    }
+    lappend found $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  return $found
 }

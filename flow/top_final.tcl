@@ -40,6 +40,7 @@ foreach corner $corners {
 
 set clock_parasitics ""
 source $::env(PROJECT_DIR)/flow/top_clock.tcl
+report_units final [unit_arrivals]
 report_offsets final [clock_offsets]
 foreach corner $corners {
   set line [format "clock: insertion at %s, top registers %.1f ps" $corner [mean_clock_arrival clk $corner]]

@@ -35,6 +35,7 @@ global_route -end_incremental -congestion_report_file $out/reports/5_1_congestio
 check_placement -verbose
 global_connect
 
+report_units repaired [unit_arrivals]
 report_offsets repaired [clock_offsets]
 report_boundary_skew 5_1_grt
 source $::env(PROJECT_DIR)/flow/report.tcl

@@ -1,7 +1,6 @@
-# Clock trim on the routed top: the partitions' offsets from their partners,
-# read from the extracted routing, brought back by flavour swaps on the
-# partitions' clock branches, then hold margin into the partitions by swaps
-# too. A swap keeps the footprint and every wire.
+# Clock trim on the routed top: the units' offsets, read from the extracted
+# routing, brought back by flavour swaps on each unit's own buffers, then
+# hold margin into the partitions by swaps too. A swap keeps the footprint and every wire.
 source $::env(PROJECT_DIR)/flow/top_load.tcl
 read_db $out/5_2_route.odb
 set_layers
@@ -26,79 +25,44 @@ foreach corner $corners {
 set clock_parasitics ""
 source $::env(PROJECT_DIR)/flow/top_clock.tcl
 
-# LVT buffers on one partition's branch from the trunk root to its pin,
-# nearest the pin first
-proc branch_buffers {inst} {
-  set block [ord::get_db_block]
-  set found {}
-  set net [[$inst findITerm clk] getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [$driver getName] eq "partition_clock_root"} {
-      break
-    }
-    if {[string match *_ASAP7_75t_L [[$driver getMaster] getName]]} {
-      lappend found $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return $found
-}
-
-# Register tree roots of the top: the delay buffers in front of them
-set top_buffers {}
-foreach inst [$block getInsts] {
-  if {[regexp {register_clock_delay} [$inst getName]] && [string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
-    lappend top_buffers $inst
-  }
-}
-
-proc swap_fast {inst} {
+proc swap_flavour {inst tag} {
   set name [[$inst getMaster] getName]
-  regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL faster
-  $inst swapMaster [[ord::get_db] findMaster $faster]
-  puts "clock: trim [$inst getName] $name to $faster"
+  regsub {_ASAP7_75t_L$} $name _ASAP7_75t_$tag swapped
+  $inst swapMaster [[ord::get_db] findMaster $swapped]
+  puts "clock: trim [$inst getName] $name to $swapped"
 }
 
-# A late partition gets a faster buffer on its branch; when one is early,
-# the top's registers come earlier instead, which moves every partition
-# later. Each swap is about 2 ps at SS.
-set offsets [clock_offsets]
-report_offsets trimmed_0 $offsets
-set branches {}
-foreach inst [partition_instances] {
-  dict set branches [$inst getName] [branch_buffers $inst]
+# Every unit is brought within 3 ps of the median by flavour swaps on its
+# own buffers (its trim buffer or group head, then its pads), nearest the
+# unit first: SLVT on a late unit, RVT on an early one, 2 to 5 ps a swap at
+# SS. The shared arms are left alone.
+set arrivals [unit_arrivals]
+report_units trimmed_0 $arrivals
+set private {}
+foreach unit [dict keys [midpoints $arrivals]] {
+  dict set private $unit [lmap inst [private_buffers $unit] {
+    expr {[string match *_ASAP7_75t_L [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
 }
-for {set count 1} {$count <= 40} {incr count} {
-  set middle [midpoints $offsets]
-  set late ""
-  set early ""
-  dict for {name offset} $middle {
-    if {$offset > 4.0 && ($late eq "" || $offset > [dict get $middle $late])} {
-      set late $name
-    }
-    if {$offset < -4.0 && ($early eq "" || $offset < [dict get $middle $early])} {
-      set early $name
+for {set count 1} {$count <= 100} {incr count} {
+  set middle [midpoints $arrivals]
+  set times [lsort -real [dict values $middle]]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  set worst ""
+  dict for {unit time} $middle {
+    if {abs($time - $median) > 3.0 && [llength [dict get $private $unit]] &&
+        ($worst eq "" || abs($time - $median) > abs([dict get $middle $worst] - $median))} {
+      set worst $unit
     }
   }
-  if {$late ne "" && [llength [dict get $branches $late]]} {
-    set buffers [dict get $branches $late]
-    swap_fast [lindex $buffers 0]
-    dict set branches $late [lrange $buffers 1 end]
-  } elseif {$early ne "" && [llength $top_buffers]} {
-    swap_fast [lindex $top_buffers 0]
-    set top_buffers [lrange $top_buffers 1 end]
-  } else {
-    break
-  }
-  set offsets [clock_offsets]
+  if {$worst eq ""} break
+  set buffers [dict get $private $worst]
+  swap_flavour [lindex $buffers 0] [expr {[dict get $middle $worst] > $median ? "SL" : "R"}]
+  dict set private $worst [lrange $buffers 1 end]
+  set arrivals [unit_arrivals]
 }
-report_offsets trimmed $offsets
+report_units trimmed $arrivals
+report_offsets trimmed [clock_offsets]
 report_boundary_skew 5_3_trim
 
 # Hold into the partitions. Sign-off's extraction reads the top's paths up to
