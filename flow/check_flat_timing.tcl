@@ -63,6 +63,7 @@ proc boundary {kind} {
   set endpoints {}
   set paths 0
   set pairs {}
+  set clock_paths {}
   foreach source $levels {
     set targets {}
     foreach target $levels {
@@ -79,7 +80,15 @@ proc boundary {kind} {
       set slack [sta::time_sta_ui [$path_end slack]]
       incr paths
       set launch [[[[$path_end path] start_path] pin] instance]
-      lappend pairs [get_pins -of_objects $launch -filter "is_clock == 1"] [[$path_end target_clk_path] pin]
+      set launch_clock [get_pins -of_objects $launch -filter "is_clock == 1"]
+      lappend pairs $launch_clock [[$path_end target_clk_path] pin]
+
+      # Both clock paths, source first: the data path's pins run back from
+      # the endpoint through the launching register into its clock network
+      set names [lmap pin [[$path_end path] pins] {get_full_name $pin}]
+      set launch_path [lreverse [lrange $names [lsearch -exact $names [get_full_name $launch_clock]] end]]
+      set capture_path [lreverse [lmap pin [[$path_end target_clk_path] pins] {get_full_name $pin}]]
+      lappend clock_paths [list $launch_path $capture_path]
       if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
         dict set worst $pin $slack
         dict set endpoints $pin [$path_end pin]
@@ -88,13 +97,24 @@ proc boundary {kind} {
   }
 
   # Late clock arrival at both ends of each path, read after the searches
+  global skew_launch skew_capture boundary_ends skew_paths
   set skew 0.0
   set insertion {}
-  foreach {launch_clock capture_clock} $pairs {
+  set boundary_ends {}
+  foreach {launch_clock capture_clock} $pairs paths_of_pair $clock_paths {
     set source [get_property $launch_clock arrival_max_rise]
     set target [get_property $capture_clock arrival_max_rise]
-    set skew [expr {max($skew, abs($target - $source))}]
+    if {abs($target - $source) >= $skew} {
+      set skew [expr {abs($target - $source)}]
+      set skew_launch $launch_clock
+      set skew_capture $capture_clock
+      set skew_paths $paths_of_pair
+    }
     lappend insertion $source $target
+    foreach pin [list $launch_clock $capture_clock] {
+      set level [lindex [split [get_full_name $pin] /] 0]
+      dict set boundary_ends $level [get_full_name $pin] $pin
+    }
   }
 
   set wns none
@@ -120,6 +140,40 @@ lassign [boundary max] setup_wns setup_tns setup_endpoints setup_paths setup_pin
 set insertion [lsort -real $insertion]
 puts [format "flat: clock corner %s boundary_skew_ps %.1f insertion_ps %.1f %.1f" \
   $corner $skew [lindex $insertion 0] [lindex $insertion end]]
+
+# Worst pair: the clock path that its two ends do not share, after the last
+# pin that both clock paths pass
+lassign $skew_paths launch_path capture_path
+set common ""
+foreach launch_pin $launch_path capture_pin $capture_path {
+  if {$launch_pin eq "" || $launch_pin ne $capture_pin} break
+  set common $launch_pin
+}
+if {$common eq "" || [lindex $launch_path end] ne [get_full_name $skew_launch]} {
+  puts "flat: clock corner $corner worst pair has no clock path"
+} else {
+  set common_object [get_ports -quiet $common]
+  if {![llength $common_object]} {
+    set common_object [get_pins $common]
+  }
+  set shared [get_property $common_object arrival_max_rise]
+  puts [format "flat: clock corner %s worst_pair %s %s shared_ps %.1f unshared_ps %.1f %.1f" $corner \
+    [get_full_name $skew_launch] [get_full_name $skew_capture] $shared \
+    [expr {[get_property $skew_launch arrival_max_rise] - $shared}] [expr {[get_property $skew_capture arrival_max_rise] - $shared}]]
+}
+
+# Each partition's registers at the boundary about the mean of all its own
+foreach level $levels {
+  if {$level eq "top" || ![dict exists $boundary_ends $level]} continue
+  set total 0.0
+  foreach pin $clock_pins($level) {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $clock_pins($level)]}]
+  set offsets [lmap pin [dict values [dict get $boundary_ends $level]] {expr {[get_property $pin arrival_max_rise] - $mean}}]
+  puts [format "flat: clock corner %s level %s port_registers %d offset_ps %.1f %.1f mean_ps %.1f" $corner $level \
+    [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean]
+}
 lassign [boundary min] hold_wns hold_tns hold_endpoints hold_paths hold_pin
 set format_slack {apply {{value} {expr {$value eq "none" ? "none" : [format %.1f $value]}}}}
 puts [format "flat: mode %s corner %s boundary setup_wns_ps %s setup_tns_ps %.1f hold_wns_ps %s hold_tns_ps %.1f endpoints %d" \

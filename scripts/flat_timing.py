@@ -43,6 +43,10 @@ LINES = {
                           r"hold_wns_ps (-?\d+\.\d+) hold_tns_ps (-?\d+\.\d+)$"),
     "report": re.compile(r"flat: report \S+$"),
     "skew": re.compile(r"flat: clock corner (\w+) boundary_skew_ps (-?\d+\.\d+) insertion_ps (-?\d+\.\d+) (-?\d+\.\d+)$"),
+    "pair": re.compile(r"flat: clock corner (\w+) worst_pair (\S+) (\S+) shared_ps (-?\d+\.\d+) "
+                       r"unshared_ps (-?\d+\.\d+) (-?\d+\.\d+)$"),
+    "spread": re.compile(r"flat: clock corner (\w+) level (\w+) port_registers (\d+) offset_ps (-?\d+\.\d+) "
+                         r"(-?\d+\.\d+) mean_ps (-?\d+\.\d+)$"),
     "group": re.compile(rf"flat: mode (\w+) corner (\w+) group (\S+) pins (\d+) setup_wns_ps {SLACK} "
                         rf"hold_wns_ps {SLACK} endpoints (\d+)$"),
     # The kit's Liberty has timing groups on some output pins, which OpenSTA skips

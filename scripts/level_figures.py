@@ -61,6 +61,9 @@ class Report:
         self.failures += 0 if passed else 1
         print(f"level_figures: {'PASS' if passed else 'FAIL'} {name}: {value}, target {target}")
 
+    def measure(self, name, value):
+        print(f"level_figures: MEASURED {name}: {value}")
+
 
 def run_level(level, database, corner, spef, clock, out, timeout, damage):
     environment = dict(os.environ, PROJECT_DIR=str(ROOT), CHECK_DESIGN=level, CHECK_ODB=str(database),
@@ -224,6 +227,26 @@ def main():
             else:
                 report.figure(name, f"{float(skew):.1f} ps, insertion {float(earliest):.1f} to {float(latest):.1f} ps",
                               f"at most {BOUNDARY_SKEW:.0f} ps", float(skew) <= BOUNDARY_SKEW)
+                lines = log.read_text().splitlines()
+                pairs = [flat_timing.LINES["pair"].match(line) for line in lines]
+                pairs = [match for match in pairs if match]
+                if len(pairs) != 1:
+                    problems.append(f"flat {corner}: {len(pairs)} worst pair lines, expected one, see {log}")
+                else:
+                    _, launch, capture, shared, unshared_launch, unshared_capture = pairs[0].groups()
+                    report.measure(f"clock path of the worst boundary pair, {corner}",
+                                   f"{launch} to {capture}, {float(shared):.1f} ps shared, {float(unshared_launch):.1f} "
+                                   f"and {float(unshared_capture):.1f} ps unshared")
+                spreads = [flat_timing.LINES["spread"].match(line) for line in lines]
+                spreads = [match for match in spreads if match]
+                if len(spreads) != len(flat_timing.INSTANCES) - 1:
+                    problems.append(f"flat {corner}: {len(spreads)} port register lines, expected "
+                                    f"{len(flat_timing.INSTANCES) - 1}, see {log}")
+                for match in spreads:
+                    _, level, count, lowest, highest, mean = match.groups()
+                    report.measure(f"{level} port registers about the level's mean, {corner}",
+                                   f"{float(lowest):+.1f} to {float(highest):+.1f} ps on {count} registers, "
+                                   f"mean {float(mean):.1f} ps")
     elif not problems:
         problems.append("views of some levels are missing, so the boundary clocks were not measured")
 
