@@ -239,3 +239,142 @@ specification, and the run that covers it.
        enabled and one stuck disabled, two planted faults in every macro of
        the top's sign-off configuration, model check of all 192 single-pin
        mask faults
+
+Clock distribution after release 1.0
+------------------------------------
+
+The top's clock distribution was redesigned after release 1.0, whose
+boundary skew missed 30 ps (38.2 ps at SS and 40.0 ps at FF). The changed
+plan was read three times against the requirements: once before any work
+(rows C1 to C4), once with the changed specification (rows D1 to D6), and
+once more after the drop over the weight-and-sum had proved impossible to
+route and the trunk had moved round the block's west end (rows E1 to E4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covered by
+   * - C1
+     - A drop to the middle of the row channel with an H-tree balances only
+       the four tile pins. The weight-and-sum's pin near the root would
+       arrive about 140 ps early at SS and 90 ps at FF, and pads of other
+       cells than the arms' scale differently from SS to FF (HB4xp67 1.77,
+       BUFx2 1.68, BUFx8 1.55), so a pad matched at SS is 5 to 22 ps off
+       at FF.
+     - serious
+     - The weight-and-sum gets an arm of the same buffers and wire as a
+       tile's branch, folded through the north channel and the east region.
+       Every pad is made of whole BUFx8 stages, a trim stage stays on every
+       partition pin and register group, and the skew is reported after the
+       tree and after routing at SS and FF.
+     - run P12 (flow reports at the tree, global route and trim), level
+       figures and flat timing of the release build
+   * - C2
+     - The port and the weight-and-sum's middle stand under the dense VDD
+       and VSS pair of M7 straps, so a straight drop would take a strap of a
+       rail that is at 1.74% of its 2% share.
+     - moderate
+     - No drop is built: the global router routes nothing across a
+       partition (run P10), and the trunk runs round the block's west end.
+       The strap pattern is unchanged.
+     - top sign-off IR drop of the release build
+   * - C3
+     - Port registers on a branch of their own from a partition's pin would
+       lose about 12 ps of setup at SS and 7 ps of hold at FF to OCV on the
+       internal paths that touch them.
+     - minor
+     - The port registers stay in the shared tree. Five ways of drawing the
+       weight-and-sum's port registers toward its mean in its tree stage
+       made their spread no smaller (runs W14a to W14e), so the partitions
+       are as released, and the top balances to the middle of each
+       partition's port registers instead of the mean of all registers.
+     - level figures (port registers about each level's mean), partition
+       sign-off
+   * - C4
+     - Port timing seen by chip integration moves by about 200 ps at SS and
+       130 ps at FF with the shorter distribution.
+     - minor
+     - The hand-off views are written again from the release build.
+     - ``make handoff`` on the release build
+   * - D1
+     - The top port table seemed to leave out the insertion delay, so that
+       element inputs would miss hold at FF by about 165 ps.
+     - none
+     - No fault in the design: the top's port delays count from the mean
+       clock arrival at its registers, as the partitions' do. The
+       specification now says so in Top ports.
+     - top sign-off (port budgets, setup and hold of every top port)
+   * - D2
+     - Boundary paths have no hold budget (partition minimum delays are 0),
+       so a ``y_`` bit across the channel needs about 52 ps of hold at FF
+       against about 38 ps of data delay.
+     - moderate
+     - None in the budget. The top's flow repairs hold at FF on the paths
+       between partitions, and flat timing judges them with both levels'
+       parasitics.
+     - flat timing, hold at FF in every mode
+   * - D3
+     - The boundary budget still described the old trunk, with 52 ps of
+       slew at SS and a measured skew of 57.7 ps.
+     - moderate
+     - Rewritten for the current views and distribution, with the
+       measured parts of the reserve in the run record.
+     - design specification, Timing budgets
+   * - D4
+     - The macro lead formula leaves out the derates, which would give 36.7
+       ps of hold at FF.
+     - moderate
+     - No change in this release: the level figures time the macro inputs
+       with all derates and read 43.9 ps of hold at FF on the released tile.
+     - level figures (macro paths, hold at FF)
+   * - D5
+     - A trim at the corners' midpoint leaves up to 4.7 ps at each corner,
+       and the flavour swaps change the SS to FF ratio.
+     - minor
+     - The trim target is 3 ps about the median at the midpoint, the
+       flavours allowed on the top's clock buffers are LVT, SLVT and RVT,
+       and the residual is reported at each corner.
+     - trim stage report of run P12, flat timing at SS and FF
+   * - D6
+     - The IR runs use the workload's activity, while in MBIST a macro's
+       write clock runs every second edge (about 4.6 mW against 3.9).
+     - minor
+     - Not done: no IR run with MBIST activity. Listed as open.
+     - none
+   * - E1
+     - The paths from the tiles to the weight-and-sum share only the root,
+       about 360 ps a side at SS, so OCV on them is about 36 ps and with 30
+       ps of skew exceeds the 64 ps reserve.
+     - serious
+     - Not fixed in this release. The cure is a clock pin on the
+       weight-and-sum's south edge fed from the centre, which needs the
+       partition rebuilt. The flat timing run measures what OCV leaves on
+       these paths.
+     - flat timing (group ``dbf_wsum.tile*_y_in``, setup at SS and hold at
+       FF)
+   * - E2
+     - The top port budgets hold nothing back for the 5% derate on the
+       registers' insertion (about 20 ps at SS).
+     - moderate
+     - None: sign-off times every top port with the derates against the
+       registers' mean arrival, and the two long routes pass there.
+     - top sign-off (setup and hold of every top port)
+   * - E3
+     - The specification's figure for a leaf on the root was stale for the
+       trunk.
+     - minor
+     - Corrected in Top distribution.
+     - design specification, Clocks
+   * - E4
+     - The arms' wire does not scale with the cells, so a pad matched at the
+       midpoint leaves a residual at each corner.
+     - minor
+     - The weight-and-sum's arm carries the same wire as a tile's branch,
+       and the pads only cover the partitions' own latencies. The residual is
+       reported at each corner.
+     - flat timing boundary skew at SS and FF

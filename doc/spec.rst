@@ -218,19 +218,95 @@ Clocks
 ------
 
 There is one clock, ``clk``, at every level, and no other clock or
-asynchronous input. It enters at the centre of the north edge. Each partition
-builds its own tree from its ``clk`` pin. In the tile the macro clock pins
-(``rclk``, ``wclk``) take an early branch of their own from that pin (see
-Macro pin hold below). The top's tree drives the five partition pins and the
-top's own registers. It is balanced to the partitions' insertion delays,
-taken from their timing views, so that the registers at both ends of every
-boundary path lie within 30 ps of each other. Every partition pin is driven
-by a BUFx8 beside it, and the views are written at that buffer's edge (15 ps
-of transition at SS, 12 at TT, 10 at FF). The tree is built and balanced on
-placement and global-route estimates, and a trim stage on the routed top
-reads the extracted routing and brings each partition's mean arrival back
-within 4 ps of its partners by flavour swaps on its branch, which change no
-wire.
+asynchronous input. It enters at the centre of the north edge, directly above
+the weight-and-sum. Each partition builds its own tree from its ``clk`` pin,
+and the top's distribution reaches the five partition pins and the top's own
+registers so that the registers at both ends of every boundary path lie
+within 30 ps of each other at SS and at FF.
+
+Top distribution
+~~~~~~~~~~~~~~~~
+
+The top's distribution is laid out from the floorplan. A root buffer
+(BUFx16f) beside the port drives a trunk to a centre buffer in the middle of
+the row channel, and from the centre equal arms run to the four tiles. The
+global router takes no route across a partition on any layer, M7 included,
+even with the block's obstructions and the M7 straps removed (runs/, clock
+distribution record), so the trunk cannot drop over the weight-and-sum. It
+runs along the north channel to the block's west end, down beside it and back
+along the row channel, about 280 um with a BUFx8 repeater every 45 um. The
+west end is used because the west region holds few cells.
+
+==============  ==============================================================
+Branch          Stages after the root
+==============  ==============================================================
+tiles           six trunk repeaters and the centre buffer, then west and east
+                an arm buffer halfway to the branch point, a branch buffer
+                halfway between the pins of T0 and T1 (T2 and T3), and a leaf
+                buffer at each pin, about 45 um of wire between stages
+weight-and-sum  as many BUFx8 and as much wire as a tile's branch (nine
+                buffers and about 415 um): out east along the north channel,
+                down into the east region and back, home along the channel,
+                then the leaf buffer beside the pin on the block's north edge
+==============  ==============================================================
+
+The tile pins stand symmetric about the die's centre (about 45 and 135 um
+either side), so the four tile arms are alike by construction. The
+weight-and-sum's pin lies beside the port. A leaf on the root would bring it
+about 450 ps early at SS, and an arm of the same buffers without the wire
+was balanced on estimates that read the trunk's wire 175 ps slower than the
+extraction did, which left the block 100 ps late after routing (clock
+distribution record). With the same buffers and wire as a tile's branch, the
+two err alike, and only the two partitions' own latencies differ, which two
+stages of pad cover.
+
+Every leaf drives a trim buffer in front of its partition pin and the head of
+one group of the top's registers. The north channel's registers (the beam
+output register and the weight bus stages there) hang on the weight-and-sum's
+leaf. Every other top register hangs on the leaf of the tile whose stretch of
+the die it lies in, so the channel stages of each tile share its arm, the
+MBIST controller goes with T0 and the configuration units with T3. The tree
+builder makes each group's tree below its head, in clusters of at most 20 um.
+
+Each partition and each group is then balanced to the latest of them as
+built. A partition counts at its pin's arrival plus the latency of its port
+registers from its timing view (midway between the earliest and the latest of
+them at that corner), and a group at the mean arrival of its registers that
+end a boundary path. The pad is made of whole BUFx8 stages above a
+partition's trim buffer or a group's head, so that it scales from SS to FF as
+the arms do, about 24 ps a stage at SS and 15 at FF. A pad of other cells
+would not, because the ratio of SS to FF delay is about 1.77 for HB4xp67,
+1.68 for BUFx2 and 1.55 for BUFx8, so a pad matched at SS would be 5 to 22 ps
+off at FF. The balance aims at the midpoint of the two corners and is checked
+again on the legal placement. A trim stage on the routed top then reads the
+extracted routing and brings every partition and group within 3 ps of the
+median of all of them, midway between SS and FF, by flavour swaps on its own
+buffers (its trim buffer or head and its pad): SLVT on a late one, RVT on an
+early one, 2 to 5 ps a swap at SS. A swap changes no wire and leaves the
+shared trunk and arms alone. The swapped buffers are the only clock buffers
+of the top that are not LVT, and since each flavour scales a little
+differently from SS to FF, what is left after the trim is reported at each
+corner. The flow reports
+the skew after the tree and again after routing, at SS and FF, and the flat
+timing run measures it at the registers with sign-off's parasitics.
+
+Every partition pin is driven by a BUFx8 beside it, and the views are written
+at that buffer's edge (15 ps of transition at SS, 12 at TT, 10 at FF), one
+corner a session.
+
+Partition trees
+~~~~~~~~~~~~~~~
+
+In the tile the macro clock pins (``rclk``, ``wclk``) take an early branch
+of their own from the clock pin (see Macro pin hold below). The port
+registers, the registers at the partition's end of every path to or from a
+port, stay in the shared tree. A branch of their own from the pin would cost
+about 12 ps of setup at SS and 7 ps of hold at FF to OCV on the internal paths
+that touch them, and in the tile it must never start below the earliest
+register that launches a macro input. Their spread about the level's mean
+comes from the tree builder and is recorded for each build. The top
+balances to the middle of that spread rather than to the mean of all
+registers, which in the weight-and-sum lies about 8 ps below it.
 
 Clock gates sit behind the wrapper ``dbf_clock_gate`` (an ICG cell) on three
 kinds of load:
@@ -555,15 +631,13 @@ held back, at least 60                             64
 
 The reserve covers clock skew between the levels (at most 30 ps at the
 registers of a boundary path), OCV on the clock paths that the two ends do not
-share (about 25 ps), and the error of the partitions' timing views. Skew and
-OCV leave about 9 ps for the views. They are therefore written from the routed
-partitions without a driving cell on the clock port, which alone would add
-25 ps to every arc, and one corner a session, on the partition's sign-off
-parasitics read as SPEF (timed straight after an extraction in the same
-session, the clock nets carried about a third of their wire capacitance).
-They are still timed from an ideal clock edge at the pin, while the top's
-trunk delivers about 52 ps of slew at SS (77 ps at the weight-and-sum), so
-the measured boundary skew at SS is 57.7 ps, not 30. The flat timing run across
+share, and the error of the partitions' timing views. The views are written
+from the routed partitions without a driving cell on the clock port, which
+alone would add 25 ps to every arc, with the transition of the BUFx8 that
+drives each partition pin (15 ps at SS, 12 at TT, 10 at FF), one corner a
+session, on the partition's sign-off parasitics read as SPEF. The parts of
+the reserve as built, and what the flat timing run measures for them, are
+given in the clock distribution record in runs/. The flat timing run across
 both levels with extracted parasitics is the final judge. Every partition port
 gets the delays that follow from the 150 ps.
 
@@ -581,7 +655,10 @@ Top ports
 ~~~~~~~~~
 
 The external delays of the top ports hold in every mode, and every minimum is
-0. The time left inside follows from the period and the setup uncertainty.
+0. Like the partitions' port delays they count from the mean clock arrival at
+the top's registers, so the insertion delay of the top's distribution is not
+part of them, and chip integration sees it in the hand-off timing models. The
+time left inside follows from the period and the setup uncertainty.
 
 =================  ========  ============  ==================================================
 Interface          External  Left inside   Covers
