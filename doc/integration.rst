@@ -88,7 +88,9 @@ External delays
 The block is timed with these delays in every mode. They count from the mean
 clock arrival at the subsystem's port registers, so the chip's clock to the
 registers on the other side must be balanced to the subsystem's insertion
-delay, which its Liberty views give.
+delay, which its Liberty views give. Release 1.1 changed that delay: the mean
+arrival at the top's registers is 639 ps at SS and 385 ps at FF, against 713
+and 427 ps in release 1.0, so views of the two releases must not be mixed.
 
 =========================  ===============  =========  =========
 Interface                  Ports            Max delay  Min delay

@@ -11,46 +11,59 @@ modes ``func`` and ``mbist`` (shift has more slack). Area is the die; the cell
 area follows in brackets. Run T8 stopped in the router during repair at global
 route, and its figures are the global route's estimate before repair. Run P7
 was stopped in sign-off once its routing check had failed (4,593 minimum-area
-markers on M2, the count in the DRC column), so it has no slack figures. The
-records explain the runs that decided something.
+markers on M2, the count in the DRC column), so it has no slack figures. Runs
+W14a to W14e changed only the weight-and-sum's tree stage on copies of its
+placed database; their figures are the flow's own at that stage, and W14d and
+W14e were stopped after their tree figures. Run P10 stopped at global route,
+whose estimate its figures are. Run P11 was not signed off, and its flow
+figures rest on an extraction that missed the new clock nets (see its
+record). The records explain the runs that decided something.
 
-===  ========  =======================  =====  ========  ========  =========  ========  =======  =============
-Run  Level     RTL and change           Stage  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)
-===  ========  =======================  =====  ========  ========  =========  ========  =======  =============
-T1   dbf_tile  first RTL, cubic         place  -32.2     -567.4    +16.0      not run   not run  7,913 (4,228)
-T2   dbf_tile  second RTL, chain ends   place  -56.1     -419.0    +15.9      not run   not run  7,870 (4,214)
-T3   dbf_tile  last flop two loads      place  -21.9     -313.4    +15.9      not run   not run  7,870 (4,214)
-T4   dbf_tile  third RTL, parabolic     place  -6.1      -6.1      +16.3      not run   not run  6,046 (3,207)
-T5   dbf_tile  fail pins, enable tree   place  +8.0      0.0       +16.4      not run   not run  6,046 (3,222)
-W1   dbf_wsum  first RTL, Booth         place  -80.3     -261.8    +19.0      not run   not run  7,926 (4,590)
-W2   dbf_wsum  chain ends               place  -36.2     -90.7     +17.2      not run   not run  7,926 (4,595)
-W3   dbf_wsum  last flop two loads      place  -34.7     -99.9     +17.2      not run   not run  7,926 (4,591)
-W4   dbf_wsum  own port buffers         place  -13.0     -35.3     +17.2      not run   not run  7,926 (4,591)
-W5   dbf_wsum  buffer beside last flop  place  -7.0      -7.3      +17.2      not run   not run  7,926 (4,591)
-W6   dbf_wsum  lanes on the tile pins   place  -14.9     -14.9     +16.3      not run   not run  7,926 (4,646)
-W7   dbf_wsum  last flop SDFHx3         place  -0.1      -0.1      +18.8      not run   not run  7,926 (4,640)
-W8   dbf_wsum  enable tree              place  -0.1      -0.1      +18.8      not run   not run  7,926 (4,658)
-T6   dbf_tile  core aspect 1.2          place  -0.7      -0.7      +16.7      not run   not run  6,051 (3,238)
-W9   dbf_wsum  pins on the wider tile   place  -5.4      -5.4      +17.2      not run   not run  7,926 (4,631)
-T7   dbf_tile  tree, route, fill        final  +4.2      0.0       +6.0       0         0        6,051 (3,344)
-T8   dbf_tile  macro lead 90 ps         grt    -16.5     n/a       +9.4       crashed   not run  6,051 (3,343)
-W10  dbf_wsum  tree, route, fill        final  +3.4      0.0       -1.6       0         0        7,926 (4,833)
-W11  dbf_wsum  flavour-swap ECO         final  +3.4      0.0       +0.3       0         0        7,926 (4,833)
-P1   dbf_top   placed, placed views     place  +138.9    0.0       +27.0      not run   not run  42,358
-P2   dbf_top   routed, routed views     final  -71.0     -2,675.6  -7.8       0         0        43,249
-P3   dbf_top   grid clear, tree groups  final  +55.0     0.0       -5.7       0         0        43,249
-W12  dbf_wsum  frozen RTL, ECO 10 ps    final  +6.6      0.0       +1.3       0         0        8,063 (4,969)
-P4   dbf_top   M7 pairs, gated tree     final  +97.4     0.0       +3.5       0         0        43,347
-P5   dbf_top   views, sign-off SPEF     final  +90.3     0.0       +12.7      0         0        43,347
-T9   dbf_tile  mask pass, macro branch  final  +7.9      0.0       -14.3      0         0        6,051 (3,348)
-T10  dbf_tile  OR after register, trim  final  +4.8      0.0       -1.2       0         0        6,051 (3,342)
-T11  dbf_tile  flavour-swap ECO         final  +1.0      0.0       +3.0       0         0        6,051 (3,342)
-W13  dbf_wsum  mask pass, ECO input     final  +6.6      0.0       +1.3       0         0        8,063 (4,969)
-P6   dbf_top   BUFx8 pins, views edge   final  +54.6     0.0       -1.3       0         0        43,347
-P7   dbf_top   trim, same session       final  n/a       n/a       n/a        0         4,593    43,347
-P8   dbf_top   trim in own session      final  +52.6     0.0       +4.5       0         0        43,347
-P9   dbf_top   hold swaps in trim       final  +52.6     0.0       +7.8       0         0        43,347
-===  ========  =======================  =====  ========  ========  =========  ========  =======  =============
+====  ========  =======================  =====  ========  ========  =========  ========  =======  =============
+Run   Level     RTL and change           Stage  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)
+====  ========  =======================  =====  ========  ========  =========  ========  =======  =============
+T1    dbf_tile  first RTL, cubic         place  -32.2     -567.4    +16.0      not run   not run  7,913 (4,228)
+T2    dbf_tile  second RTL, chain ends   place  -56.1     -419.0    +15.9      not run   not run  7,870 (4,214)
+T3    dbf_tile  last flop two loads      place  -21.9     -313.4    +15.9      not run   not run  7,870 (4,214)
+T4    dbf_tile  third RTL, parabolic     place  -6.1      -6.1      +16.3      not run   not run  6,046 (3,207)
+T5    dbf_tile  fail pins, enable tree   place  +8.0      0.0       +16.4      not run   not run  6,046 (3,222)
+W1    dbf_wsum  first RTL, Booth         place  -80.3     -261.8    +19.0      not run   not run  7,926 (4,590)
+W2    dbf_wsum  chain ends               place  -36.2     -90.7     +17.2      not run   not run  7,926 (4,595)
+W3    dbf_wsum  last flop two loads      place  -34.7     -99.9     +17.2      not run   not run  7,926 (4,591)
+W4    dbf_wsum  own port buffers         place  -13.0     -35.3     +17.2      not run   not run  7,926 (4,591)
+W5    dbf_wsum  buffer beside last flop  place  -7.0      -7.3      +17.2      not run   not run  7,926 (4,591)
+W6    dbf_wsum  lanes on the tile pins   place  -14.9     -14.9     +16.3      not run   not run  7,926 (4,646)
+W7    dbf_wsum  last flop SDFHx3         place  -0.1      -0.1      +18.8      not run   not run  7,926 (4,640)
+W8    dbf_wsum  enable tree              place  -0.1      -0.1      +18.8      not run   not run  7,926 (4,658)
+T6    dbf_tile  core aspect 1.2          place  -0.7      -0.7      +16.7      not run   not run  6,051 (3,238)
+W9    dbf_wsum  pins on the wider tile   place  -5.4      -5.4      +17.2      not run   not run  7,926 (4,631)
+T7    dbf_tile  tree, route, fill        final  +4.2      0.0       +6.0       0         0        6,051 (3,344)
+T8    dbf_tile  macro lead 90 ps         grt    -16.5     n/a       +9.4       crashed   not run  6,051 (3,343)
+W10   dbf_wsum  tree, route, fill        final  +3.4      0.0       -1.6       0         0        7,926 (4,833)
+W11   dbf_wsum  flavour-swap ECO         final  +3.4      0.0       +0.3       0         0        7,926 (4,833)
+P1    dbf_top   placed, placed views     place  +138.9    0.0       +27.0      not run   not run  42,358
+P2    dbf_top   routed, routed views     final  -71.0     -2,675.6  -7.8       0         0        43,249
+P3    dbf_top   grid clear, tree groups  final  +55.0     0.0       -5.7       0         0        43,249
+W12   dbf_wsum  frozen RTL, ECO 10 ps    final  +6.6      0.0       +1.3       0         0        8,063 (4,969)
+P4    dbf_top   M7 pairs, gated tree     final  +97.4     0.0       +3.5       0         0        43,347
+P5    dbf_top   views, sign-off SPEF     final  +90.3     0.0       +12.7      0         0        43,347
+T9    dbf_tile  mask pass, macro branch  final  +7.9      0.0       -14.3      0         0        6,051 (3,348)
+T10   dbf_tile  OR after register, trim  final  +4.8      0.0       -1.2       0         0        6,051 (3,342)
+T11   dbf_tile  flavour-swap ECO         final  +1.0      0.0       +3.0       0         0        6,051 (3,342)
+W13   dbf_wsum  mask pass, ECO input     final  +6.6      0.0       +1.3       0         0        8,063 (4,969)
+P6    dbf_top   BUFx8 pins, views edge   final  +54.6     0.0       -1.3       0         0        43,347
+P7    dbf_top   trim, same session       final  n/a       n/a       n/a        0         4,593    43,347
+P8    dbf_top   trim in own session      final  +52.6     0.0       +4.5       0         0        43,347
+P9    dbf_top   hold swaps in trim       final  +52.6     0.0       +7.8       0         0        43,347
+W14a  dbf_wsum  port regs to parent net  cts    -6.8      -36.7     -3.5       not run   not run  8,063 (4,975)
+W14b  dbf_wsum  port leaves upsized      cts    -1.1      -2.4      +0.1       not run   not run  8,063 (4,966)
+W14c  dbf_wsum  port leaf copies         cts    -1.1      -2.4      +1.2       not run   not run  8,063 (4,966)
+W14d  dbf_wsum  clusters 16 in 30 um     cts    n/a       n/a       n/a        not run   not run  8,063
+W14e  dbf_wsum  buffers every 25 um      cts    n/a       n/a       n/a        not run   not run  8,063
+P10   dbf_top   drop over the wsum       grt    -1.7      -1.7      -29.8      0         not run  43,347
+P11   dbf_top   trunk, arm without wire  final  n/a       n/a       n/a        0         not run  43,347
+P12   dbf_top   arm with a tile's wire   final  +42.8     0.0       +13.7      0         0        43,347
+====  ========  =======================  =====  ========  ========  =========  ========  =======  =============
 
 Records
 -------
@@ -86,3 +99,6 @@ Records
   clock trim, the worst paths of the partitions and the boundary skew.
 * ``mutant_survivors.rst``: the surviving mutants and the proofs that settle
   them (``make proofs``).
+* ``clock_distribution.rst``: the top's clock distribution for release 1.1
+  (runs P10 to P12), the attempts on the weight-and-sum's port registers
+  (runs W14a to W14e) and the boundary skew before and after.
