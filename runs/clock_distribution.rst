@@ -134,9 +134,14 @@ partitions' own latencies then differ, which two BUFx8 stages of pad cover.
 
 Its first build named each new net after the buffer that drives it. Sign-off
 refused that netlist (Yosys: ``Cannot add cell `\clock_centre' because a
-signal with the same name was already created``), and the extraction that the
-flow's trim reads had left the same nets without parasitics, so that all four
-tile pins read exactly 272.5 ps. The P11 figures above rest on that too. With
+signal with the same name was already created``). The flow's trim had also
+read that layout about 130 ps faster than the same structure with the nets
+renamed: all four tile pins at exactly 272.5 ps at SS, against 401 to 409 ps
+in P12, which sign-off's own extraction confirms. We take it that the shared
+names kept the parasitics off those nets when the flow read its SPEF back,
+and the P11 figures above were read the same way, so the 100 ps that the
+weight-and-sum came out late in P11 is partly that error. The placement
+estimate still reads the trunk 40 to 50 ps slower than P12's extraction. With
 the nets renamed (``clock_centre_net`` and so on) run P12 gives, after the
 trim::
 
