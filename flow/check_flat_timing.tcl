@@ -85,9 +85,9 @@ proc boundary {kind} {
 
       # Both clock paths, source first: the data path's pins run back from
       # the endpoint through the launching register into its clock network
-      set names [lmap pin [[$path_end path] pins] {get_full_name $pin}]
+      set names [lmap path_pin [[$path_end path] pins] {get_full_name $path_pin}]
       set launch_path [lreverse [lrange $names [lsearch -exact $names [get_full_name $launch_clock]] end]]
-      set capture_path [lreverse [lmap pin [[$path_end target_clk_path] pins] {get_full_name $pin}]]
+      set capture_path [lreverse [lmap path_pin [[$path_end target_clk_path] pins] {get_full_name $path_pin}]]
       lappend clock_paths [list $launch_path $capture_path]
       if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
         dict set worst $pin $slack
