@@ -168,3 +168,32 @@ larger, here in mode ``func`` at SS on the placed levels::
   func   SS                -6581.7 -25105.2      83.9            -6581.7 -992011.6      40.7  FAIL (498 boundary endpoints, 43 s)
   flat_timing: func SS: negative slack
   FLAT TIMING FAIL (65 s)
+
+Release 1.1
+-----------
+
+With the top's new clock distribution (run P12, partitions T11 and W13 as
+released) and each level read with its sign-off parasitics::
+
+  func   SS                  354.7      0.0      55.6               22.0      0.0      25.1  PASS (506 boundary endpoints, 95 s)
+  func   FF                  529.7      0.0       8.9              207.5      0.0       7.9  PASS (506 boundary endpoints, 95 s)
+  mbist  SS                  354.7      0.0      55.6               22.0      0.0      25.1  PASS (510 boundary endpoints, 99 s)
+  mbist  FF                  529.7      0.0       8.9              207.5      0.0       7.9  PASS (510 boundary endpoints, 98 s)
+  shift  SS                 3465.7      0.0      55.6              607.2      0.0      14.8  PASS (510 boundary endpoints, 98 s)
+  shift  FF                 3640.7      0.0       8.9             1295.0      0.0       7.9  PASS (510 boundary endpoints, 95 s)
+  FLAT TIMING PASS (291 s)
+
+The boundary hold at FF rose from +6.2 to +8.9 ps, and the overall hold at
+FF from +1.6 to +7.9 ps. The overall setup at SS (+22.0 ps) is inside a
+partition and did not change.
+
+The sessions now also print the clock path of the worst boundary pair and
+each partition's port registers about its mean (checks_level_figures.rst).
+The first two versions of the pair's line (a search for paths into the
+launching register, and the fan-in of its clock pin) found no clock path for
+the reset register, so every session printed ``worst pair has no clock
+path``, which the script does not parse, and the check failed as it must. The
+third reads both clock paths from the boundary path itself. It first took its
+lists with a loop variable that overwrote the endpoint's name, and the summary read one
+boundary endpoint where there are 506; that was caught by reading the
+summary, and the lists now have their own variable.

@@ -144,3 +144,29 @@ database alone::
 
 The other four failures are the clock figures, which the placed databases
 cannot give.
+
+Release 1.1
+-----------
+
+With the top's new clock distribution (run P12, partitions T11 and W13 as
+released), each level read with its sign-off parasitics, every figure passes::
+
+  PASS clock skew between boundary registers, SS: 20.3 ps, insertion 662.4 to 690.8 ps, target at most 30 ps
+  MEASURED clock path of the worst boundary pair, SS: reset_partition_n$_DFF_P_/CLK to u_tile0/reset_n_q$_DFF_P_/CLK, 29.0 ps shared, 636.0 and 656.2 ps unshared
+  MEASURED u_tile0 port registers about the level's mean, SS: -3.9 to +3.8 ps on 107 registers, mean 681.5 ps
+  MEASURED u_wsum port registers about the level's mean, SS: -3.7 to +14.5 ps on 246 registers, mean 676.3 ps
+  PASS clock skew between boundary registers, FF: 17.1 ps, insertion 400.8 to 421.7 ps, target at most 30 ps
+  MEASURED clock path of the worst boundary pair, FF: u_wsum/u_accumulate.beam_i[6]$_SDFFCE_PN1P_/CLK to m_beam_tdata[6]$_DFF_P_/CLK, 234.3 ps shared, 169.4 and 186.5 ps unshared
+  MEASURED u_wsum port registers about the level's mean, FF: -3.2 to +11.7 ps on 246 registers, mean 406.0 ps
+  LEVEL FIGURES PASS (0 figures failed, 0 problems, 214 s)
+
+The two kinds of MEASURED line are new. The first gives the clock path that
+the two ends of the worst boundary pair do not share, from the last pin that
+both pass; the second the spread of each partition's port registers (those at
+its end of a boundary path) about the mean of all its registers. Neither has a
+target. A session that prints no such line, or one that the script cannot
+read, fails the check. The four tiles read the same spread, since they are
+one layout. On the release 1.0 build the skew read 38.2 ps at SS and 40.0 ps
+at FF and the port registers spread the same (run record "Clock distribution
+for release 1.1"); the worst pair's clock path was not measured there, since
+the versions of that line run on it could not find the path.
