@@ -635,10 +635,28 @@ share, and the error of the partitions' timing views. The views are written
 from the routed partitions without a driving cell on the clock port, which
 alone would add 25 ps to every arc, with the transition of the BUFx8 that
 drives each partition pin (15 ps at SS, 12 at TT, 10 at FF), one corner a
-session, on the partition's sign-off parasitics read as SPEF. The parts of
-the reserve as built, and what the flat timing run measures for them, are
-given in the clock distribution record in runs/. The flat timing run across
-both levels with extracted parasitics is the final judge. Every partition port
+session, on the partition's sign-off parasitics read as SPEF.
+
+As built, the flat timing run with sign-off's parasitics measures the parts
+of the reserve as follows.
+
+===================================  ===============  ===============
+Part                                 SS               FF
+===================================  ===============  ===============
+skew at the boundary registers       20.3 ps          17.1 ps
+clock path not shared (worst pair)   636 + 656 ps     169 + 187 ps
+OCV on that path (5% of it)          about 65 ps      about 18 ps
+===================================  ===============  ===============
+
+So the reserve does not cover a boundary path that would use all 500 ps of
+top route: skew and OCV together take about 85 ps at SS. The paths as built
+are far shorter than that (the worst boundary setup in flat timing is
++354.7 ps at SS, and the worst boundary hold +8.9 ps at FF), but the budget
+holds only because of it. The paths between the weight-and-sum or the north
+channel and the tiles share only the root (review row E1), and a clock pin on
+the weight-and-sum's south edge fed from the centre would cut their unshared
+path to the arms. The flat timing run across both levels with extracted
+parasitics is the final judge. Every partition port
 gets the delays that follow from the 150 ps.
 
 =====================  =========  =========
