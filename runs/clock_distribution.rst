@@ -206,3 +206,9 @@ Not better, and why:
 
 What was not run: sign-off's power at the workload was not compared path by
 path, and no IR run with the self-test's activity was made (review row D6).
+
+The routed top of run P12, drawn from its GDS with the M7 straps and the M8
+and M9 mesh hidden:
+
+.. image:: dbf_top_route_clock.png
+   :width: 100%
