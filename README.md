@@ -19,10 +19,19 @@ the partitions' GDS merged into the top's), and flat timing, scan shift, the
 gate-level self-test, the reset simulation, the floorplan check and the
 mutant proofs pass. The gate-level self-test joined `make own-checks` in a
 later commit and was run by itself on the same build. Later commits change
-records and documents only. One figure that `signoff` does not measure misses its
-target: the clock skew between the registers at both ends of the boundary
-paths (38.2 ps at SS and 40.0 ps at FF against 30 ps, in `signoff/pending`
-after three attempts). The design is therefore not signed off.
+records and documents only. One figure that `signoff` does not measure missed its
+target there: the clock skew between the registers at both ends of the
+boundary paths (38.2 ps at SS and 40.0 ps at FF against 30 ps). Release 1.0
+is therefore not signed off.
+
+The job in progress since then (release 1.1) redesigned the top's clock
+distribution and left the partitions as they are: a trunk to the centre of
+the row channel, equal arms to the tiles, an arm of the same buffers and wire
+for the weight-and-sum, and the top's register groups on the arms' leaves
+(`runs/clock_distribution.rst`). On a development build of those commits
+(run P12) the top passes sign-off and the boundary skew reads 20.3 ps at SS
+and 17.1 ps at FF; the clean `make signoff` that would declare release 1.1
+has not yet been recorded, so the figures below are still release 1.0's.
 
 ## Targets and results
 
@@ -84,12 +93,12 @@ Closed:
   chains, flat timing, the gate-level self-test of all levels linked, the
   reset simulation, the floorplan check and the mutant proofs pass.
 
-Open (in `signoff/pending`):
+Open:
 
-- Boundary clock skew, 38.2 ps at SS and 40.0 ps at FF in flat timing against
-  30 ps. The top's trim brings every partition's mean arrival within 4 ps of
-  its partners; what is left is the spread of the port registers about each
-  level's mean, up to 15 ps in the weight-and-sum (`runs/closure_rebuild.rst`).
+- Release 1.0 misses the boundary clock skew (38.2 ps at SS and 40.0 ps at FF
+  against 30 ps). The clock distribution of the job in progress meets it on
+  its development build (run P12), so `signoff/pending` no longer lists it;
+  the clean build of release 1.1 is still to be recorded.
 
 Known weaknesses:
 
