@@ -212,3 +212,26 @@ and M9 mesh hidden:
 
 .. image:: dbf_top_route_clock.png
    :width: 100%
+
+Clean build
+-----------
+
+``make -j2 signoff`` in a fresh clone at commit bdde59f, with the locked
+limits beside it, took 85 minutes and reproduced runs T11, W13 and P12 figure
+for figure::
+
+  SIGNOFF PASS dbf_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dbf_wsum: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dbf_top: 31 passed; not applicable: frozen, antenna, rebuilt
+  SCAN SHIFT PASS (249 s)
+  FLAT TIMING PASS (272 s)
+  LEVEL FIGURES PASS (0 figures failed, 0 problems, 206 s)
+  RESET XCHECK PASS
+  check_floorplan: 0 failed
+  MBIST GATE PASS (106 s)
+  proofs: PASS
+  own-checks: PASS
+
+``make handoff`` then wrote its 36 files from that build in 2.3 minutes, and
+``make budget-tables`` regenerated the partition budgets' slack tables from
+its flat timing run.

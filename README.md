@@ -10,57 +10,55 @@ placed four times, eight elements and four 64x64 two-port history macros
 each) and the weight-and-sum (`dbf_wsum`). A memory self-test (March C- and a
 write-mask pass on all 16 macros) and 34 scan chains are part of the design.
 
-![Assembled top: four tiles along the south edge with their history macros (pin edge in red), the weight-and-sum between the west and east top regions, the top's own cells as marks](runs/dbf_top_overview.png)
+![Assembled top: four tiles along the south edge with their history macros (pin edge in red), the weight-and-sum between the west and east top regions, the top's own cells as marks, and the top's clock distribution in purple (trunk round the weight-and-sum's west end to the centre of the row channel, equal arms to the tiles, and the weight-and-sum's arm of the same length through the north channel and the east region)](runs/dbf_top_overview.png)
 
-Release 1.0 is commit af16485. From a clean clone at that commit, `make
+Release 1.1 is commit bdde59f. From a clean clone at that commit, `make
 signoff` gave SIGNOFF PASS at all three levels (the element tile, the
 weight-and-sum and the assembled top, in every mode at SS, TT and FF, with
-the partitions' GDS merged into the top's), and flat timing, scan shift, the
-gate-level self-test, the reset simulation, the floorplan check and the
-mutant proofs pass. The gate-level self-test joined `make own-checks` in a
-later commit and was run by itself on the same build. Later commits change
-records and documents only. One figure that `signoff` does not measure missed its
-target there: the clock skew between the registers at both ends of the
-boundary paths (38.2 ps at SS and 40.0 ps at FF against 30 ps). Release 1.0
-is therefore not signed off.
+the partitions' GDS merged into the top's and the locked limits compared),
+and every own check passes: scan shift, flat timing, the level figures with
+the boundary clock skew, the reset simulation, the floorplan check, the
+gate-level self-test and the mutant proofs. The design is signed off. Later
+commits change records and documents only. `make handoff` wrote all 36
+hand-off files from that build in 2.3 minutes. Release 1.0 (af16485) missed
+the boundary clock skew.
 
-The job in progress since then (release 1.1) redesigned the top's clock
-distribution and left the partitions as they are: a trunk to the centre of
-the row channel, equal arms to the tiles, an arm of the same buffers and wire
-for the weight-and-sum, and the top's register groups on the arms' leaves
-(`runs/clock_distribution.rst`). On a development build of those commits
-(run P12) the top passes sign-off and the boundary skew reads 20.3 ps at SS
-and 17.1 ps at FF; the clean `make signoff` that would declare release 1.1
-has not yet been recorded, so the figures below are still release 1.0's.
+Release 1.1 changed the top's clock distribution and nothing in the
+partitions, which are the layouts of release 1.0 (af16485). The trunk now
+runs to the centre of the row channel and four equal arms reach the tiles,
+the weight-and-sum gets an arm of the same buffers and wire, and the top's
+register groups hang on the arms' leaves. The boundary skew fell from 38.2
+and 40.0 ps to 20.3 and 17.1 ps at SS and FF (`runs/clock_distribution.rst`).
 
 ## Targets and results
 
 Every figure is from one clean `make signoff`, run with `make -j2 signoff`
-in a fresh clone at commit af16485 on 25 December 2026 (93 minutes),
+in a fresh clone at commit bdde59f on 26 December 2026 (85 minutes),
 and each names the run record that explains it; the runs are in `runs/README.rst`.
 Timing is sign-off's: extracted parasitics, 5% OCV, the specification's
 uncertainty, setup at SS and hold at FF. The tile's figures are run T11, the
-weight-and-sum's W13 and the top's P9, which the clean build reproduced.
+weight-and-sum's W13 and the top's P12, which the clean build reproduced.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Tile, whole sign-off | SIGNOFF PASS | PASS: setup +1.0 ps, hold +3.0 ps, IR 0.37% / 0.48% | T11, runs/closure_rebuild.rst |
 | Weight-and-sum, whole sign-off | SIGNOFF PASS | PASS: setup +6.6 ps, hold +1.3 ps, IR 0.37% / 0.35% | W13, runs/closure_rebuild.rst |
-| Top, whole sign-off | SIGNOFF PASS | PASS: setup +52.6 ps, hold +7.8 ps, clock slew 40.3 ps at TT, port skew 30.9 ps | P9, runs/closure_rebuild.rst |
-| Flat timing, every mode and corner | no negative slack | boundary hold +20.0 ps (SS), +6.2 ps (FF); overall setup +22.0 ps, hold +1.6 ps | runs/checks_flat_timing.rst |
-| Boundary clock skew | at most 30 ps | **38.2 ps at SS, 40.0 ps at FF** (miss), flat | runs/closure_rebuild.rst |
+| Top, whole sign-off | SIGNOFF PASS | PASS: setup +42.8 ps, hold +13.7 ps, clock slew 33.9 ps at TT, port skew 22.7 ps | P12, runs/clock_distribution.rst |
+| Flat timing, every mode and corner | no negative slack | boundary setup +354.7 ps (SS), boundary hold +55.6 ps (SS), +8.9 ps (FF); overall setup +22.0 ps, hold +7.9 ps | runs/checks_flat_timing.rst |
+| Boundary clock skew | at most 30 ps | 20.3 ps at SS, 17.1 ps at FF, flat | runs/clock_distribution.rst |
+| Boundary registers' insertion | | 662 to 691 ps at SS, 401 to 422 ps at FF (720 to 787 and 417 to 480 in release 1.0) | runs/checks_level_figures.rst |
 | Functional macro paths | at least 40 ps setup and hold | setup +265.8 ps, hold +43.9 ps into the macros (FF); read data setup +654.1 ps, hold +54.3 ps (SS) | runs/closure_rebuild.rst |
 | Macro clock lead | at least 45 ps at FF | 62.5 to 69.1 ps at FF, 96.9 to 108.9 ps at SS | runs/checks_level_figures.rst |
-| MBIST at speed | setup and hold at both corners, gate level passes | mode mbist passes at every level; all levels linked at gate level: done at t + 1939, each of three memory faults caught | runs/checks_mbist_gate.rst |
+| MBIST at speed | setup and hold at both corners, gate level passes | mode mbist passes at every level; all levels linked at gate level: done at t + 1939, each of three memory faults caught, also with SDF at SS | runs/checks_mbist_gate.rst |
 | Beam interval | at most 8 cycles | 8 | bench run workload |
 | Latency, port to beam | at most 32 cycles | 25 | bench run latency |
-| Cells, all levels | about 114,000 | 118,299 (tile 18,166, weight-and-sum 40,352, top 5,283) | runs/checks_level_figures.rst |
+| Cells, all levels | about 114,000 | 118,313 (tile 18,166, weight-and-sum 40,352, top 5,297) | runs/checks_level_figures.rst |
 | Utilization | 56% tile, 62% weight-and-sum | 56.0% and 61.7% at floorplan, 58.4% and 66.4% routed | runs/checks_level_figures.rst |
 | Outline | about 3:1, channels at most 10 um | 359.96 x 120.42 um, 2.99:1, channels 2.70, 9.72 and 5.0 um | specification, RTL freeze |
 | SLVT share | at most 32% | 1.0% of all cells | runs/checks_level_figures.rst |
-| Static IR drop | 3% per rail (1% + 2%) | partitions 0.37% / 0.48% and 0.37% / 0.35% (VDD / VSS); top VDD 0.76%, VSS 1.74%; worst of each level added 1.13% and 2.22% | runs/closure_rebuild.rst |
+| Static IR drop | 3% per rail (1% + 2%) | partitions 0.37% / 0.48% and 0.37% / 0.35% (VDD / VSS); top VDD 0.76%, VSS 1.74%; worst of each level added 1.13% and 2.22% | runs/clock_distribution.rst |
 | Scan | at most 40 chains of 800 | 34 chains, all shift on the final netlists | runs/checks_scan_shift.rst |
-| Power, workload at TT | | 143.0 mW (tile 28.7 each, weight-and-sum 24.3, top 4.0); macros estimated | integration notes, Power |
+| Power, workload at TT | | 143.3 mW (tile 28.7 each, weight-and-sum 24.3, top 4.3, of which 1.97 mW the top's clock network); macros estimated | integration notes, Power |
 | RTL coverage | 90% lines and branches | passes at every level | signoff coverage, in CI |
 | Mutants | 26 of 30, 14 of 20 in control | top 29/30, 20/20; tile 28/30, 17/20; weight-and-sum 29/30, 20/20; every survivor proved | runs/mutant_survivors.rst |
 
@@ -70,7 +68,8 @@ Closed:
 
 - Specification (`doc/spec.rst`, `doc/interface.rst`), review table
   (`doc/design_review.rst`, every serious row with the run that covers it,
-  rows R1 to R19 and S1 to S5), integration notes (`doc/integration.rst`),
+  rows R1 to R19, S1 to S5 and, for the clock distribution of release 1.1,
+  C1 to C4, D1 to D6 and E1 to E4), integration notes (`doc/integration.rst`),
   partition budgets (`doc/budgets.rst`) and the floorplan note with the pin
   order (`doc/floorplan.rst`); the tables of the last two are generated from
   the final layouts and the flat timing run.
@@ -84,29 +83,43 @@ Closed:
 - Self-checking bench with 11 runs against the model, coverage and mutants at
   every level, three memory faults that the mbist run must catch, the
   four-state reset simulation with its deliberate fault, and SBY proofs for
-  every mutant that survives the draw (`make proofs`).
+  every mutant that survives the draw (`make proofs`, about 6 minutes, the
+  invalid-sample proof split so that it takes seconds).
 - The tile's macro clocks on an early branch, which gives the functional macro
   paths 40 ps of setup and hold at both corners.
+- The top's clock distribution, balanced by structure and trimmed on the
+  routed top, with the boundary skew within 30 ps at both corners.
 - Whole sign-off runs that pass at all three levels, recorded in
   `runs/signoff.csv`, and the hand-off views (`make handoff`).
 - The project's own checks on the final databases: scan shift through all 34
-  chains, flat timing, the gate-level self-test of all levels linked, the
-  reset simulation, the floorplan check and the mutant proofs pass.
+  chains, flat timing, the level figures, the gate-level self-test of all
+  levels linked, the reset simulation, the floorplan check and the mutant
+  proofs pass.
 
-Open:
-
-- Release 1.0 misses the boundary clock skew (38.2 ps at SS and 40.0 ps at FF
-  against 30 ps). The clock distribution of the job in progress meets it on
-  its development build (run P12), so `signoff/pending` no longer lists it;
-  the clean build of release 1.1 is still to be recorded.
+Open: nothing stands in `signoff/pending`.
 
 Known weaknesses:
 
+- The boundary paths between the tiles and the weight-and-sum or the north
+  channel share only the clock root, so OCV on their unshared clock path
+  (636 and 656 ps on the worst pair at SS) is about 65 ps, more than the
+  boundary reserve of 64 ps. The paths pass because they are short, not
+  because of the budget (review row E1; specification, Timing budgets). A
+  clock pin on the weight-and-sum's south edge would cure it, with the
+  partition rebuilt.
+- The planned drop over the weight-and-sum is not built: the global router
+  gives no capacity across a hardened partition on any layer, and the trunk
+  runs round the block (`runs/clock_distribution.rst`). The clock network's
+  power therefore rose from 1.69 to 1.97 mW.
+- The weight-and-sum's port registers spread from -3.7 to +14.5 ps about its
+  mean at SS; five attempts in its tree stage did not narrow that, so the top
+  balances to the middle of the port registers instead (runs W14a to W14e).
 - The partitions close with small margins: the tile +1.0 ps of setup and +3.0
-  ps of hold, the weight-and-sum +6.6 ps and +1.3 ps, and flat timing's
-  overall hold at FF is +1.6 ps. All are port paths, limited by the 150 ps that
-  each partition keeps of a boundary path against the spread of its port
-  registers' clocks (`runs/closure_rebuild.rst`).
+  ps of hold, the weight-and-sum +6.6 ps and +1.3 ps. All are port paths,
+  limited by the 150 ps that each partition keeps of a boundary path against
+  the spread of its port registers' clocks (`runs/closure_rebuild.rst`).
+- No IR run uses the self-test's activity, in which a macro's write clock runs
+  every second edge (review row D6).
 - The macro inputs' hold at FF (+43.9 ps) rests on the macro's typical-only
   view, as the 40 ps margin intends.
 - The gate-level self-test runs in Verilator without delays; with SDF in
