@@ -148,8 +148,8 @@ Part                     Internal  Switching  Leakage  Total   Sign-off run
 =======================  ========  =========  =======  ======  ================================
 ``dbf_tile``, each       22.68     5.47       0.54     28.68   T11, ``build/signoff/dbf_tile``
 ``dbf_wsum``             11.64     12.61      0.04     24.29   W13, ``build/signoff/dbf_wsum``
-top's own cells          2.74      1.24       0.01     3.99    P9, ``build/signoff/dbf_top``
-subsystem, ``dbf_top``   105.10    35.73      2.21     143.0   P9, ``build/signoff/dbf_top``
+top's own cells          2.96      1.31       0.01     4.27    P12, ``build/signoff/dbf_top``
+subsystem, ``dbf_top``   105.32    35.80      2.21     143.3   P12, ``build/signoff/dbf_top``
 =======================  ========  =========  =======  ======  ================================
 
 Of each tile's 28.68 mW, 15.68 mW are its four history macros, most of it
@@ -157,8 +157,9 @@ internal power at their clock pins. These 62.7 mW of the subsystem's total rest
 on the macro's typical-only Liberty model and are therefore an estimate. The
 activity comes from a simulation without cell delays, so glitch power is not
 included. The clock networks take 2.43 mW in a tile, 2.13 mW in the
-weight-and-sum and 1.69 mW in the top. The chip's four subsystems draw about
-572 mW together under this workload.
+weight-and-sum and 1.97 mW in the top (1.69 mW in release 1.0, before the
+weight-and-sum's arm got a tile's length of wire). The chip's four subsystems
+draw about 573 mW together under this workload.
 
 Modes
 -----
