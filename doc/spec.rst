@@ -279,10 +279,12 @@ would not, because the ratio of SS to FF delay is about 1.77 for HB4xp67,
 1.68 for BUFx2 and 1.55 for BUFx8, so a pad matched at SS would be 5 to 22 ps
 off at FF. The balance aims at the midpoint of the two corners and is checked
 again on the legal placement. A trim stage on the routed top then reads the
-extracted routing and brings every partition and group within 3 ps of the
-median of all of them, midway between SS and FF, by flavour swaps on its own
-buffers (its trim buffer or head and its pad): SLVT on a late one, RVT on an
-early one, 2 to 5 ps a swap at SS. A swap changes no wire and leaves the
+extracted routing and moves every partition and group toward the median of
+all of them, midway between SS and FF, until it is within 3 ps or has no
+buffer of its own left to swap: flavour swaps on its trim buffer or head and
+its pad, SLVT on a late one, RVT on an early one, 2 to 5 ps a swap at SS. A
+tile has only its trim buffer, so a tile can stay several ps off (about 8 ps
+in the release build). A swap changes no wire and leaves the
 shared trunk and arms alone. The swapped buffers are the only clock buffers
 of the top that are not LVT, and since each flavour scales a little
 differently from SS to FF, what is left after the trim is reported at each
