@@ -1,0 +1,71 @@
+include = ["signoff/dbf_top_eco.limits.toml", "signoff/dbf_top.$views.toml", "signoff/dbf_top.power.toml"]
+design = "designs/dbf_top_eco.json"
+
+# The top with its functional ECO: the patched RTL (make eco-src) and its
+# synthesis, and the released routed top with the ECO's cells routed in.
+# views = "rtl" (CI) takes the partitions as their RTL.
+[vars]
+views = "routed"
+
+[files]
+synth = "build/flow/dbf_top_eco/1_synth.v"
+odb = "build/flow/dbf_top_eco/6_final.odb"
+gds = "build/flow/dbf_top_eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dbf_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/dbf_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dbf_top.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco/src/tb/fakeregfile_64x64.sv"]
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in*"]
+modes = ["func", "mbist"]
+reason = "scan inputs are sampled only in mode shift; in func and mbist scan_en holds every scan flop on its functional input"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and stitched after global placement, and the ECO's flop is stitched into chain 31"
+
+# Against the released routed top: nothing placed moves, the ports, pins and
+# outline stay, and the clock tree keeps its cells and places
+[frozen]
+start = "build/flow/dbf_top/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_mbist_ctrl.start_previous$_DFF_P_", "FILLER_*"]
+reason = "start_previous is the ECO's one new flop and so a new sink of the clock tree; fillers are taken out only where the ECO's cells stand, and the rest of each gap is filled again"
+
+# Targets of the ECO, from the patch's size: 26 gates and one flop, the
+# fillers under them, and the nets whose pins change with their neighbours
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
