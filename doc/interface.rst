@@ -434,13 +434,17 @@ all 16 macros is tested in parallel.
 Event                                           Outcome
 ==============================================  ==============================================
 ``mbist_start`` high at an accepting edge,      the run starts; ``m_beam_tvalid`` stays low
-controller idle                                 from then until the next reset
-``mbist_start`` while running or done           ignored
+controller idle since reset                     from then until the next reset
+``mbist_start`` high at an accepting edge       a rerun starts, as a full run from the first
+after a run, low at the accepting edge before   operation
+``mbist_start`` high at the edge before too     ignored, so a start held high across the end
+                                                of a run does not restart it
+``mbist_start`` while running                   ignored
 ``mbist_start`` during reset                    ignored
 run finished                                    ``mbist_done`` is high from edge t + 1939 on,
                                                 after the last compare has returned
-fault found                                     ``mbist_fail`` high together with
-                                                ``mbist_done``, and it stays high
+fault found since reset                         ``mbist_fail`` high together with
+                                                ``mbist_done``
 ==============================================  ==============================================
 
 If ``mbist_start`` is accepted at edge t, the last beam sample that can be
@@ -449,10 +453,40 @@ words and two backgrounds, 10 operations a word for March C- and 5 for the
 mask pass, one read or write a cycle), and with the command and return stages
 and a margin of 8 edges ``mbist_done`` is first seen high at edge t + 1939.
 
-Both outputs are low from reset until the end of the run, and they keep
-their values until the next reset. The history content is lost, so a reset
-is needed before the beamformer is used again. Element and configuration
-traffic during a run is ignored for the beam output.
+Both outputs are low from reset until the end of the first run. They then
+keep their values until the next reset or the next accepted start. The
+history content is lost, so a reset is needed before the beamformer is used
+again. Element and configuration traffic during and after a run is ignored
+for the beam output.
+
+A rerun
+~~~~~~~
+
+Since release 1.2 a run can be repeated without a reset. The controller
+accepts a start again once the run has ended, at the edge at which it sets
+``mbist_done``. For a run accepted at edge t:
+
+==============================================  ==============================================
+Edge of ``mbist_start``                         Outcome
+==============================================  ==============================================
+t + 1937 or earlier                             ignored (the run is still going)
+t + 1938 or later, low at the edge before       a rerun accepted at that edge, s
+t + 1938 or later, high at the edge before      ignored
+==============================================  ==============================================
+
+Note that the first edge at which a start is taken, t + 1938, comes one edge
+before ``mbist_done`` is seen high, so a test controller that waits for done
+and then raises start is always in time. A rerun accepted at edge s clears
+the whole sequencer (background, element, address, step and drain count) as
+well as both outputs: ``mbist_done`` and ``mbist_fail`` are still seen with
+the last run's values at edge s + 1 and are low from edge s + 2. The rerun is
+a full run, so ``mbist_done`` is seen high again from edge s + 1939.
+
+The tiles keep their fail bits until a reset, so ``mbist_fail`` at the end of
+a rerun reports any fault that a run has found since the reset, not only in
+this run. After a failing run, every rerun reports a fault, and a result for
+one run alone needs a reset ahead of it. A reset during a rerun stops it like
+any run, and both outputs are low from the third edge after ``rst_n`` falls.
 
 Scan
 ----

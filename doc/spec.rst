@@ -437,6 +437,30 @@ takes 960 edges (640 for March C- and 320 for the mask pass) and both take
 stays invalid from the start of a run, and a reset is needed before
 functional use.
 
+From release 1.2 the controller can run again without a reset. Once a run
+has ended, a rising start (low at the edge before) clears the whole
+sequencer (background, element, address, step and drain count) and both
+results, and runs the full test again, so the rerun's ``mbist_done`` also
+comes 1,939 edges after its start. A start that is held high across the end
+of a run does not restart it, because the controller keeps the start
+request of the edge before in one more register. The tiles' fail bits are
+not cleared, so after a failing run every rerun reports a fault until a
+reset. The interface specification gives the exact edges.
+
+The rerun is built as a functional ECO on the routed top of release 1.1, so
+that the signed-off partitions and the top's placement stay as they are. The
+frozen RTL and flow still rebuild release 1.1, and the change is a patch of
+the controller and its tests that the build applies to a copy. In the
+database each changed register keeps its logic cone and takes the change at
+its D pin: the 20 registers that a start clears get an AND with the
+inverted clear, ``running`` an OR with the clear, and the clock gate's
+enable an OR with it too. The clear is the new start condition, from one
+inverter, an AO21 and a three-input AND and NAND. With the new flop this is
+26 gates and one scan flop, placed in free sites next to the controller in
+the west region, and the flop is stitched into top chain 31 after the start
+request register. Sign-off proves the database equal to the patched RTL's
+synthesis and holds the rest of the layout to the released one.
+
 Scan
 ----
 
