@@ -10,4 +10,16 @@ overview-image:
 	done
 	@$(OPENROAD) -python -no_init -no_splash -exit flow/overview_image.py $(OVERVIEW_DATABASES) $(OVERVIEW_IMAGE) $(OVERVIEW_WIDTH)
 
-.PHONY: overview-image
+# Routed clock distribution of the top over a faint picture of the layout
+ROUTE_CLOCK_IMAGE = runs/dbf_top_route_clock.png
+ROUTE_CLOCK_WIDTH = 1800
+ROUTE_CLOCK_WSUM = $(FLOW_BUILD)/dbf_wsum/6_final.odb
+
+route-clock-image:
+	@for database in $(OVERVIEW_DATABASES) $(ROUTE_CLOCK_WSUM); do \
+	  [ -s $$database ] || { echo "overview: $$database is missing; build the top first"; exit 1; }; \
+	done
+	@$(OPENROAD) -python -no_init -no_splash -exit flow/overview_image.py --routed-clock $(ROUTE_CLOCK_WSUM) \
+	  $(OVERVIEW_DATABASES) $(ROUTE_CLOCK_IMAGE) $(ROUTE_CLOCK_WIDTH)
+
+.PHONY: overview-image route-clock-image

@@ -207,8 +207,15 @@ Not better, and why:
 What was not run: sign-off's power at the workload was not compared path by
 path, and no IR run with the self-test's activity was made (review row D6).
 
-The routed top of run P12, drawn from its GDS with the M7 straps and the M8
-and M9 mesh hidden:
+The routed top of run P12 with its clock distribution, drawn from the routed
+databases by ``make route-clock-image``. Every routed wire of the top's 173
+clock nets is drawn at a fixed width in the colour of its part of the
+distribution, with the top's clock buffers as squares, over the partition
+outlines and a faint picture of the cells and macros of every level. The
+trunk runs from ``clock_root`` round the weight-and-sum's west end to
+``clock_centre``, equal arms reach the four tile pins, and the weight-and-sum's
+arm folds east through the north channel and the east region before it
+returns to the pin beside the port:
 
 .. image:: dbf_top_route_clock.png
    :width: 100%
