@@ -58,7 +58,7 @@ foreach level $levels {
 # Boundary paths: a register of one level to a register of another. The worst
 # slack of each endpoint counts once in the total.
 proc boundary {kind} {
-  global levels clock_pins data_pins skew insertion
+  global levels clock_pins data_pins skew insertion path_ends
   set worst {}
   set endpoints {}
   set paths 0
@@ -82,6 +82,7 @@ proc boundary {kind} {
       set launch [[[[$path_end path] start_path] pin] instance]
       set launch_clock [get_pins -of_objects $launch -filter "is_clock == 1"]
       lappend pairs $launch_clock [[$path_end target_clk_path] pin]
+      dict lappend path_ends $kind $launch_clock [$path_end pin]
 
       # Both clock paths, source first: the data path's pins run back from
       # the endpoint through the launching register into its clock network
@@ -97,7 +98,9 @@ proc boundary {kind} {
   }
 
   # Late clock arrival at both ends of each path, read after the searches
-  global skew_launch skew_capture boundary_ends skew_paths
+  global skew_launch skew_capture boundary_ends skew_paths clock_pairs clock_pair_paths
+  set clock_pairs $pairs
+  set clock_pair_paths $clock_paths
   set skew 0.0
   set insertion {}
   set boundary_ends {}
@@ -136,6 +139,7 @@ proc boundary {kind} {
   return [list $wns $tns [dict size $worst] $paths $worst_pin]
 }
 
+set path_ends {}
 lassign [boundary max] setup_wns setup_tns setup_endpoints setup_paths setup_pin
 set insertion [lsort -real $insertion]
 puts [format "flat: clock corner %s boundary_skew_ps %.1f insertion_ps %.1f %.1f" \
@@ -160,6 +164,41 @@ if {$common eq "" || [lindex $launch_path end] ne [get_full_name $skew_launch]} 
   puts [format "flat: clock corner %s worst_pair %s %s shared_ps %.1f unshared_ps %.1f %.1f" $corner \
     [get_full_name $skew_launch] [get_full_name $skew_capture] $shared \
     [expr {[get_property $skew_launch arrival_max_rise] - $shared}] [expr {[get_property $skew_capture arrival_max_rise] - $shared}]]
+}
+
+# Longest clock path that the two ends of a boundary path do not share, over
+# every boundary path
+set longest {}
+set unread 0
+foreach {launch_clock capture_clock} $clock_pairs paths_of_pair $clock_pair_paths {
+  lassign $paths_of_pair launch_path capture_path
+  set common ""
+  foreach launch_pin $launch_path capture_pin $capture_path {
+    if {$launch_pin eq "" || $launch_pin ne $capture_pin} break
+    set common $launch_pin
+  }
+  if {$common eq "" || [lindex $launch_path end] ne [get_full_name $launch_clock]} {
+    incr unread
+    continue
+  }
+  set common_object [get_ports -quiet $common]
+  if {![llength $common_object]} {
+    set common_object [get_pins $common]
+  }
+  set shared [get_property $common_object arrival_max_rise]
+  set launch_part [expr {[get_property $launch_clock arrival_max_rise] - $shared}]
+  set capture_part [expr {[get_property $capture_clock arrival_max_rise] - $shared}]
+  if {![llength $longest] || $launch_part + $capture_part > [lindex $longest 3] + [lindex $longest 4]} {
+    set longest [list $launch_clock $capture_clock $shared $launch_part $capture_part]
+  }
+}
+if {![llength $longest]} {
+  puts "flat: clock corner $corner no boundary pair has a clock path"
+} else {
+  lassign $longest launch_clock capture_clock shared launch_part capture_part
+  puts [format "flat: clock corner %s longest_unshared %s %s shared_ps %.1f unshared_ps %.1f %.1f pairs %d unread %d" \
+    $corner [get_full_name $launch_clock] [get_full_name $capture_clock] $shared $launch_part $capture_part \
+    [expr {[llength $clock_pairs] / 2}] $unread]
 }
 
 # Each partition's registers at the boundary about the mean of all its own
@@ -230,6 +269,22 @@ foreach {group instances pattern direction} $groups {
   puts [format "flat: mode %s corner %s group %s pins %d setup_wns_ps %s hold_wns_ps %s endpoints %d" \
     $mode $corner $group [llength $pins] [{*}$format_slack [dict get $slacks max]] \
     [{*}$format_slack [dict get $slacks min]] [dict size $reached]]
+}
+
+# Every boundary path in full, one JSON report a line, for the level figures
+if {[info exists ::env(CHECK_PATHS)] && $::env(CHECK_PATHS) ne ""} {
+  set handle [open $::env(CHECK_PATHS) w]
+  foreach kind {max min} {
+    set count($kind) 0
+    foreach {launch_clock endpoint} [dict get $path_ends $kind] {
+      sta::redirect_string_begin
+      report_checks -path_delay $kind -from $launch_clock -to $endpoint -format json
+      puts $handle [string map {"\n" " "} [sta::redirect_string_end]]
+      incr count($kind)
+    }
+  }
+  close $handle
+  puts "flat: paths $::env(CHECK_PATHS) setup $count(max) hold $count(min)"
 }
 
 # Worst paths for the record

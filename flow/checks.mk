@@ -5,14 +5,24 @@
 # example CHECKS_STAGE=4_place for the placed levels, which have no clock tree.
 
 CHECKS_STAGE ?= 6_final
-CHECKS_BUILD = build/checks/$(CHECKS_STAGE)
+CHECKS_BUILD ?= build/checks/$(CHECKS_STAGE)
 CHECKS_ODB_dbf_tile ?= $(FLOW_BUILD)/dbf_tile/$(CHECKS_STAGE).odb
 CHECKS_ODB_dbf_wsum ?= $(FLOW_BUILD)/dbf_wsum/$(CHECKS_STAGE).odb
 CHECKS_ODB_dbf_top ?= $(FLOW_BUILD)/dbf_top/$(CHECKS_STAGE).odb
 CHECKS_VIEWS ?= $(ABSTRACT_BUILD)/dbf_tile_SS.lib $(ABSTRACT_BUILD)/dbf_wsum_SS.lib
 CHECKS_CLOCK ?= $(if $(filter 4_place,$(CHECKS_STAGE)),ideal,propagated)
-CHECKS_SIGNOFF ?= build/signoff
 CHECKS_JOBS ?= 2
+
+# Parasitics come from the sign-off run that judged each database, found by its
+# hash in the run's report. Stages that sign-off never sees take an estimate
+# from placement instead.
+CHECKS_SIGNOFF ?= build/signoff
+CHECKS_SIGNOFF_dbf_tile ?= $(CHECKS_SIGNOFF)/dbf_tile
+CHECKS_SIGNOFF_dbf_wsum ?= $(CHECKS_SIGNOFF)/dbf_wsum
+CHECKS_SIGNOFF_dbf_top ?= $(CHECKS_SIGNOFF)/dbf_top
+CHECKS_PARASITICS ?= $(if $(filter 6_final,$(CHECKS_STAGE)),signoff,estimated)
+checks_parasitics = $(foreach level,dbf_tile dbf_wsum dbf_top,--signoff-$(level) $(CHECKS_SIGNOFF_$(level))) \
+  $(if $(filter estimated,$(CHECKS_PARASITICS)),--estimate-parasitics)
 
 checks_inputs = --dbf_tile $(CHECKS_ODB_dbf_tile) --dbf_wsum $(CHECKS_ODB_dbf_wsum) --dbf_top $(CHECKS_ODB_dbf_top) \
   --views $(CHECKS_VIEWS)
@@ -23,12 +33,12 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(checks_inputs) --out $(CHECKS_BUILD)/scan
 
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py $(checks_inputs) --signoff $(CHECKS_SIGNOFF) --clock $(CHECKS_CLOCK) \
+	$(PYTHON) scripts/flat_timing.py $(checks_inputs) $(checks_parasitics) --clock $(CHECKS_CLOCK) \
 	  --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/timing
 
 level-figures:
-	$(PYTHON) scripts/level_figures.py $(checks_inputs) --signoff $(CHECKS_SIGNOFF) --clock $(CHECKS_CLOCK) \
-	  --out $(CHECKS_BUILD)/figures
+	$(PYTHON) scripts/level_figures.py $(checks_inputs) $(checks_parasitics) --abstracts $(ABSTRACT_BUILD) \
+	  --clock $(CHECKS_CLOCK) --out $(CHECKS_BUILD)/figures
 
 # Every own check runs, and the target fails at the end if any of them failed
 own-checks:

@@ -3,12 +3,13 @@
 
 import argparse
 import csv
+import hashlib
+import json
 import os
 import re
 import subprocess
 import sys
 import time
-import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -18,7 +19,6 @@ TIMING = ROOT / "flow/check_flat_timing.tcl"
 LEVELS = ("dbf_tile", "dbf_wsum", "dbf_top")
 MODES = ("func", "mbist", "shift")
 CORNERS = ("SS", "FF")
-CORNER_NAMES = {"SS": ("ss", "slow"), "FF": ("ff", "fast")}
 INSTANCES = {"u_tile0": "dbf_tile", "u_tile1": "dbf_tile", "u_tile2": "dbf_tile", "u_tile3": "dbf_tile",
              "u_wsum": "dbf_wsum", "top": "dbf_top"}
 
@@ -45,6 +45,9 @@ LINES = {
     "skew": re.compile(r"flat: clock corner (\w+) boundary_skew_ps (-?\d+\.\d+) insertion_ps (-?\d+\.\d+) (-?\d+\.\d+)$"),
     "pair": re.compile(r"flat: clock corner (\w+) worst_pair (\S+) (\S+) shared_ps (-?\d+\.\d+) "
                        r"unshared_ps (-?\d+\.\d+) (-?\d+\.\d+)$"),
+    "unshared": re.compile(r"flat: clock corner (\w+) longest_unshared (\S+) (\S+) shared_ps (-?\d+\.\d+) "
+                           r"unshared_ps (-?\d+\.\d+) (-?\d+\.\d+) pairs (\d+) unread (\d+)$"),
+    "paths": re.compile(r"flat: paths (\S+) setup (\d+) hold (\d+)$"),
     "spread": re.compile(r"flat: clock corner (\w+) level (\w+) port_registers (\d+) offset_ps (-?\d+\.\d+) "
                          r"(-?\d+\.\d+) mean_ps (-?\d+\.\d+)$"),
     "group": re.compile(rf"flat: mode (\w+) corner (\w+) group (\S+) pins (\d+) setup_wns_ps {SLACK} "
@@ -54,34 +57,49 @@ LINES = {
 }
 
 
-def newest(paths):
-    paths = [path for path in paths if path.is_file()]
-    return max(paths, key=lambda path: path.stat().st_mtime) if paths else None
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
 
 
-# Extracted parasitics of a level from a full sign-off run, if that run read this
-# database (the one that the level's sign-off configuration names) after it was written
-def signoff_views(level, database, signoff):
+# Netlist and extracted parasitics of the sign-off run that judged this
+# database, known by the database's hash among the files that its report judged
+def signoff_views(level, database, run):
+    run = Path(run)
     try:
-        with open(ROOT / "signoff" / f"{level}.toml", "rb") as handle:
-            layout = tomllib.load(handle)["files"]["odb"]
-    except (OSError, KeyError, tomllib.TOMLDecodeError):
-        return None
-    if Path(layout).resolve() != database.resolve():
-        return None
-    runs = [Path(folder) for folder in sorted(Path(signoff).glob(f"{level}*")) if Path(folder).is_dir()]
-    netlist = newest([run / "layout/final.v" for run in runs if list((run / "parasitics").glob("*.spef"))])
-    if netlist is None or not database.is_file() or netlist.stat().st_mtime < database.stat().st_mtime:
-        return None
-    run = netlist.parent.parent
-    spef = {}
-    for corner, names in CORNER_NAMES.items():
-        found = [path for path in (run / "parasitics").glob("*.spef")
-                 if any(name in path.stem.lower() for name in names)]
-        if len(found) != 1:
-            return {"run": run, "problem": f"{len(found)} SPEF files of corner {corner} in {run / 'parasitics'}"}
-        spef[corner] = found[0]
-    return {"run": run, "netlist": netlist, "spef": spef}
+        report = json.loads((run / "report.json").read_text())
+        judged = report["inputs"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        return {"problem": f"no sign-off report with judged files in {run} ({error})"}
+    digest = sha256(database)
+    if digest not in judged.values():
+        return {"problem": f"the sign-off run in {run} did not judge {database} (sha256 {digest[:16]}), "
+                           f"so it has no extraction of this layout"}
+    extraction = report.get("checks", {}).get("parasitics", {}).get("status", "not run")
+    if extraction != "pass":
+        return {"problem": f"the extraction of the sign-off run in {run} is {extraction}, not pass"}
+    netlist = run / "layout/final.v"
+    spef = {corner: run / "parasitics" / f"{corner}.spef" for corner in CORNERS}
+    missing = [str(path) for path in [netlist, *spef.values()] if not path.is_file()]
+    if missing:
+        return {"problem": f"the sign-off run in {run} lacks {', '.join(missing)}"}
+    return {"run": run, "netlist": netlist, "spef": spef, "verdict": report.get("verdict"), "judged": judged}
+
+
+# Sign-off folder of each level: its own option, else the level's name under --signoff
+def signoff_folders(options):
+    return {level: Path(getattr(options, f"signoff_{level}") or Path(options.signoff) / level) for level in LEVELS}
+
+
+def add_signoff_options(parser):
+    parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs, one per level")
+    for level in LEVELS:
+        parser.add_argument(f"--signoff-{level}", help=f"sign-off run of {level}, instead of SIGNOFF/{level}")
+    parser.add_argument("--estimate-parasitics", action="store_true",
+                        help="estimate every level's parasitics from placement, for stages that sign-off never judged")
 
 
 # Lines that a netlist export may print: notes, its own lines, and the macro's
@@ -124,8 +142,8 @@ def export(level, database, views, out, timeout):
 
 
 # Deliberate damage in a scratch copy: every resistance of the top's parasitics 40 times larger
-def damage_spef(path, out):
-    scratch = out / "dbf_top.damaged.spef"
+def damage_spef(path, out, corner="SS"):
+    scratch = out / f"dbf_top_{corner}.damaged.spef"
     section = None
     lines = []
     for line in path.read_text().splitlines():
@@ -141,11 +159,11 @@ def damage_spef(path, out):
     return scratch
 
 
-def session(mode, corner, views, clock, out, timeout):
+def session(mode, corner, views, clock, out, timeout, paths=None):
     environment = dict(os.environ, PROJECT_DIR=str(ROOT), CHECK_MODE=mode, CHECK_CORNER=corner,
                        CHECK_NETLISTS=" ".join(str(views[level]["netlist"]) for level in LEVELS),
                        CHECK_PROPAGATED="1" if clock == "propagated" else "0",
-                       CHECK_REPORT=str(out / f"{mode}_{corner}.rpt"))
+                       CHECK_REPORT=str(out / f"{mode}_{corner}.rpt"), CHECK_PATHS=str(paths or ""))
     for level in LEVELS:
         environment[f"CHECK_SPEF_{level}"] = str(views[level]["spef"][corner])
     log = out / f"{mode}_{corner}.log"
@@ -232,6 +250,37 @@ def judge_groups(mode, corner, matches, log):
     return (rows if not problems else None), problems
 
 
+# Views of each level: the netlist and extraction of the sign-off run that judged
+# its database, or with --estimate-parasitics our own estimate from placement
+def level_views(options, out, tool):
+    views = {}
+    problems = []
+    folders = signoff_folders(options)
+    for level in LEVELS:
+        database = Path(getattr(options, level))
+        if not database.is_file():
+            problems.append(f"{level}: database {database} not found")
+            continue
+        if options.estimate_parasitics:
+            view, problem = export(level, database, options.views, out, options.timeout)
+            if problem:
+                problems.append(problem)
+                continue
+            views[level] = view
+            print(f"{tool}: {level} netlist from {database}; PARASITICS ESTIMATED FROM PLACEMENT "
+                  f"(estimate_parasitics -placement), as asked")
+            continue
+        extracted = signoff_views(level, database, folders[level])
+        if "problem" in extracted:
+            problems.append(f"{level}: {extracted['problem']}")
+            continue
+        views[level] = extracted
+        print(f"{tool}: {level} database {database} judged by the sign-off run in {extracted['run']} "
+              f"(verdict {extracted['verdict']}): netlist {extracted['netlist']}, extracted parasitics "
+              f"{', '.join(str(path) for path in extracted['spef'].values())}")
+    return views, problems
+
+
 # The groups of every session in one table; a missing session leaves no table
 def write_groups(results, out, views, clock, damaged, verdict):
     table = out / "groups.csv"
@@ -259,7 +308,7 @@ def main():
     for level in LEVELS:
         parser.add_argument(f"--{level}", required=True, help="database of the level")
     parser.add_argument("--views", nargs="*", default=[], help="partition Liberty views for the top's database")
-    parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
+    add_signoff_options(parser)
     parser.add_argument("--clock", choices=("ideal", "propagated"), default="propagated")
     parser.add_argument("--out", required=True)
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=MODES)
@@ -277,29 +326,7 @@ def main():
     if not os.environ.get("FLOW_HOME"):
         return finish(["FLOW_HOME is not set"], started)
 
-    # Views of each level: sign-off's extraction where a full run has one, else our own estimate
-    views = {}
-    for level in LEVELS:
-        database = Path(getattr(options, level))
-        if not database.is_file():
-            problems.append(f"{level}: database {database} not found")
-            continue
-        extracted = signoff_views(level, database, options.signoff)
-        if extracted and "problem" in extracted:
-            problems.append(f"{level}: {extracted['problem']}")
-            continue
-        if extracted:
-            views[level] = extracted
-            print(f"flat_timing: {level} netlist {extracted['netlist']}, extracted parasitics "
-                  f"{', '.join(str(path) for path in extracted['spef'].values())}")
-            continue
-        view, problem = export(level, database, options.views, out, options.timeout)
-        if problem:
-            problems.append(problem)
-            continue
-        views[level] = view
-        print(f"flat_timing: {level} netlist from {database}; PARASITICS ESTIMATED FROM PLACEMENT "
-              f"(estimate_parasitics -placement), no extraction of this layout exists")
+    views, problems = level_views(options, out, "flat_timing")
     if problems:
         return finish(problems, started)
     if options.damage_top_parasitics:

@@ -2,17 +2,20 @@
 """Figures of every level against the targets that sign-off does not judge."""
 
 import argparse
+import json
 import os
 import re
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import flat_timing
 
 ROOT = Path(__file__).resolve().parent.parent
 FIGURES = ROOT / "flow/check_level_figures.tcl"
+VIEW_TIMING = ROOT / "flow/check_view_timing.tcl"
 LEVELS = ("dbf_tile", "dbf_wsum", "dbf_top")
 COPIES = {"dbf_tile": 4, "dbf_wsum": 1, "dbf_top": 1}
 
@@ -34,6 +37,12 @@ BOUNDARY_SKEW = 30.0
 # time (50 ps) and the hold uncertainty (8 ps), less the shortest launch path
 # from a register (about 53 ps at FF), plus the 40 ps
 MACRO_LEAD = 45.0
+# Boundary budget of the specification: what is left of the period after the
+# setup uncertainty, each partition's side, the derate, and the hold uncertainty
+BOUNDARY_PATH = 864.0
+PARTITION_SIDE = 150.0
+DERATE = 0.05
+HOLD_UNCERTAINTY = 8.0
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 LINES = {
@@ -56,6 +65,7 @@ LINES = {
 class Report:
     def __init__(self):
         self.failures = 0
+        self.misses = 0
 
     def figure(self, name, value, target, passed):
         self.failures += 0 if passed else 1
@@ -63,6 +73,13 @@ class Report:
 
     def measure(self, name, value):
         print(f"level_figures: MEASURED {name}: {value}")
+
+    def budget(self, name, value):
+        print(f"level_figures: BUDGET {name}: {value}")
+
+    def miss(self, name, value):
+        self.misses += 1
+        print(f"level_figures: LISTED MISS {name}: {value}")
 
 
 def run_level(level, database, corner, spef, clock, out, timeout, damage):
@@ -92,16 +109,238 @@ def run_level(level, database, corner, spef, clock, out, timeout, damage):
     return found, problems
 
 
+# The top alone in mode func, with the partitions as their Liberty views
+def view_session(corner, netlist, spef, libraries, out, timeout):
+    paths = out / f"views_func_{corner}.jsonl"
+    paths.unlink(missing_ok=True)
+    environment = dict(os.environ, PROJECT_DIR=str(ROOT), CHECK_MODE="func", CHECK_CORNER=corner,
+                       CHECK_NETLIST=str(netlist), CHECK_SPEF=str(spef),
+                       CHECK_VIEWS=" ".join(str(library) for library in libraries), CHECK_PATHS=str(paths))
+    log = out / f"views_func_{corner}.log"
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(VIEW_TIMING)], stdout=handle,
+                                    stderr=subprocess.STDOUT, env=environment, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = None
+    problems = [] if status == 0 else [f"views {corner}: sta {'timed out' if status is None else f'exit {status}'}, see {log}"]
+    expected = [re.compile(r"views: clock propagated$"),
+                re.compile(r"views: level (\w+) clock pins (\d+) data pins (\d+)$"),
+                re.compile(r"views: paths (\S+) setup (\d+) hold (\d+)$"),
+                flat_timing.LINES["kit"]]
+    levels = 0
+    for line in log.read_text().splitlines():
+        if not line.strip():
+            continue
+        match = next((pattern.match(line) for pattern in expected if pattern.match(line)), None)
+        if match is None:
+            problems.append(f"views {corner}: unexpected output: {line.strip()[:160]}")
+        elif line.startswith("views: level"):
+            levels += 1
+            if int(match.group(2)) == 0 or int(match.group(3)) == 0:
+                problems.append(f"views {corner}: level {match.group(1)} has no clock or no data pins")
+    if levels != len(flat_timing.INSTANCES):
+        problems.append(f"views {corner}: {levels} levels, expected {len(flat_timing.INSTANCES)}, see {log}")
+    return paths, problems
+
+
+# One JSON report of OpenSTA a line, each holding one path
+def read_paths(path, name):
+    reports = {"max": [], "min": []}
+    problems = []
+    if not path.is_file():
+        return reports, [f"{name}: no path reports in {path}"]
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        try:
+            checks = json.loads(line)["checks"]
+            if len(checks) != 1:
+                raise ValueError(f"{len(checks)} paths")
+            check = checks[0]
+            for pin in check["source_path"]:
+                pin["arrival"] *= 1e12
+            for key in ("source_clock_path", "target_clock_path"):
+                for pin in check[key]:
+                    pin["arrival"] *= 1e12
+            check["slack"] *= 1e12
+            check["data_arrival_time"] *= 1e12
+            reports[check["path_type"]].append(check)
+        except (ValueError, KeyError, TypeError) as error:
+            problems.append(f"{name}: line {number} of {path} is not one path ({error})")
+    if not reports["max"] or not reports["min"]:
+        problems.append(f"{name}: {len(reports['max'])} setup and {len(reports['min'])} hold paths in {path}")
+    return reports, problems
+
+
+# A pin's level: the partition copy that it lies in, else the top
+def level_of(name):
+    head, _, rest = name.partition("/")
+    return head if rest and head in flat_timing.INSTANCES and head != "top" else "top"
+
+
+# A boundary path is known at both levels by its launching level and the pin where
+# it ends in the top's own timing: the receiving partition's input pin, or the
+# top register's data pin
+def boundary_key(check):
+    launch = level_of(check["startpoint"])
+    capture = level_of(check["endpoint"])
+    if capture == "top":
+        return launch, check["endpoint"]
+    for pin in check["source_path"]:
+        if pin["instance"] == capture:
+            return launch, pin["pin"]
+        if pin["instance"].startswith(capture + "/"):
+            return launch, pin["net"]
+    return None
+
+
+# The top's part of a path launched in a partition: from the output of the
+# partition's last cell to the input of the receiving partition's first cell, or
+# to the top register's data pin
+def top_route(check):
+    launch = level_of(check["startpoint"])
+    capture = level_of(check["endpoint"])
+    if launch == "top":
+        return None
+    pins = check["source_path"]
+    inside = [index for index, pin in enumerate(pins) if pin["instance"].startswith(launch + "/")]
+    if not inside:
+        return None
+    last = inside[-1]
+    if capture == "top":
+        first = len(pins) - 1
+    else:
+        entered = [index for index in range(last + 1, len(pins)) if pins[index]["instance"].startswith(capture + "/")]
+        if not entered:
+            return None
+        first = entered[0]
+    return pins[first]["arrival"] - pins[last]["arrival"], pins[last]["pin"], pins[first]["pin"]
+
+
+def worst_by_key(reports, name, problems):
+    worst = {}
+    for check in reports:
+        key = boundary_key(check)
+        if key is None:
+            problems.append(f"{name}: no boundary pin on the path from {check['startpoint']} to {check['endpoint']}")
+            continue
+        if key not in worst or check["slack"] < worst[key]["slack"]:
+            worst[key] = check
+    return worst
+
+
+# The views' slack against flat timing on the same boundary paths; positive where
+# the views see more slack than the flat design has
+def view_error(flat, views, corner, kind, problems):
+    flat_worst = worst_by_key(flat[kind], f"flat {corner}", problems)
+    view_worst = worst_by_key(views[kind], f"views {corner}", problems)
+    missing = sorted(set(flat_worst) - set(view_worst))
+    extra = sorted(set(view_worst) - set(flat_worst))
+    if missing:
+        problems.append(f"views {corner}: {len(missing)} boundary paths of flat timing are not timed on the views, "
+                        f"for example {missing[0][0]} to {missing[0][1]}")
+    if extra:
+        problems.append(f"views {corner}: {len(extra)} boundary paths on the views are not in flat timing, "
+                        f"for example {extra[0][0]} to {extra[0][1]}")
+    differences = sorted((view_worst[key]["slack"] - flat_worst[key]["slack"], key) for key in flat_worst if key in view_worst)
+    return differences
+
+
+def describe(key):
+    launch, pin = key
+    return f"{launch} to {pin}"
+
+
+# Boundary budget from the built design. The reserve holds the skew limit, OCV on
+# the longest unshared clock path at SS and the views' optimistic error, and the
+# top route gets what is left of the path. The hold side asks a minimum data
+# delay at FF of the skew limit, OCV on the unshared path and the uncertainty.
+def boundary_budget(report, flat, on_views, unshared):
+    problems = []
+
+    # Longest top route, late at SS
+    routes = []
+    for check in flat["SS"]["max"]:
+        if level_of(check["startpoint"]) == "top":
+            continue
+        route = top_route(check)
+        if route is None:
+            problems.append(f"flat SS: no partition pins found on the path from {check['startpoint']} to {check['endpoint']}")
+        else:
+            routes.append(route)
+
+    # Views against flat timing
+    errors = {}
+    for corner, kind, check in (("SS", "max", "setup"), ("FF", "min", "hold")):
+        differences = view_error(flat[corner], on_views[corner], corner, kind, problems)
+        if not differences:
+            problems.append(f"views {corner}: no boundary path to compare with flat timing")
+            continue
+        (lowest, lowest_key), (highest, highest_key) = differences[0], differences[-1]
+        errors[corner] = max(0.0, highest)
+        report.measure(f"view error on the boundary paths, {check} {corner}",
+                       f"views {highest:+.1f} ps ({describe(highest_key)}) to {lowest:+.1f} ps ({describe(lowest_key)}) "
+                       f"against flat slack over {len(differences)} paths")
+    if not routes or len(errors) != 2:
+        return problems + ["the boundary budget lacks a measured part"]
+
+    route, route_from, route_to = max(routes)
+    report.measure("longest top route on a boundary path, SS",
+                   f"{route:.1f} ps from {route_from} to {route_to}, over {len(routes)} paths launched in a partition")
+    reserve = BOUNDARY_SKEW + DERATE * unshared["SS"] + errors["SS"]
+    report.budget("boundary reserve, SS",
+                  f"{reserve:.1f} ps ({BOUNDARY_SKEW:.0f} ps skew limit, {DERATE * unshared['SS']:.1f} ps OCV on "
+                  f"{unshared['SS']:.1f} ps of unshared clock path, {errors['SS']:.1f} ps view error)")
+    top_budget = BOUNDARY_PATH - 2 * PARTITION_SIDE - reserve
+    report.figure("longest top route on a boundary path, SS", f"{route:.1f} ps",
+                  f"at most {BOUNDARY_PATH:.0f} - 2 x {PARTITION_SIDE:.0f} - {reserve:.1f} = {top_budget:.1f} ps",
+                  route <= top_budget)
+
+    # Hold side, early at FF
+    minimum = BOUNDARY_SKEW + DERATE * unshared["FF"] + HOLD_UNCERTAINTY
+    report.budget("boundary hold minimum, FF",
+                  f"{minimum:.1f} ps of data delay ({BOUNDARY_SKEW:.0f} ps skew limit, {DERATE * unshared['FF']:.1f} ps "
+                  f"OCV on {unshared['FF']:.1f} ps of unshared clock path, {HOLD_UNCERTAINTY:.0f} ps hold uncertainty)")
+    delays = []
+    for check in flat["FF"]["min"]:
+        launch_clock = check["source_clock_path"][-1] if check["source_clock_path"] else None
+        if launch_clock is None or launch_clock["instance"] != check["startpoint"].rpartition("/")[0]:
+            problems.append(f"flat FF: no launching clock pin on the path from {check['startpoint']}")
+            continue
+        delays.append((check["data_arrival_time"] - launch_clock["arrival"], check["startpoint"], check["endpoint"],
+                       check["slack"]))
+    if not delays:
+        return problems + ["flat FF: no boundary hold path"]
+    delays.sort()
+    report.measure("shortest boundary data delay, FF",
+                   f"{delays[0][0]:.1f} ps from {delays[0][1]} to {delays[0][2]}, over {len(delays)} paths")
+    under = [delay for delay in delays if delay[0] < minimum]
+    for delay, start, end, slack in under:
+        report.miss("boundary data delay under the hold minimum, FF",
+                    f"{delay:.1f} ps from {start} to {end}, flat hold slack {slack:+.1f} ps, minimum {minimum:.1f} ps")
+    if under:
+        worst = min(slack for *_, slack in under)
+        report.figure("flat hold slack of the boundary paths under the hold minimum, FF",
+                      f"{len(under)} of {len(delays)} paths, worst {worst:+.1f} ps", "at least 0 ps", worst >= 0)
+    else:
+        report.figure("flat hold slack of the boundary paths under the hold minimum, FF",
+                      f"none of {len(delays)} paths under {minimum:.1f} ps", "at least 0 ps", True)
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     for level in LEVELS:
         parser.add_argument(f"--{level}", required=True, help="database of the level")
     parser.add_argument("--views", nargs="*", default=[], help="partition Liberty views for the top's database")
-    parser.add_argument("--signoff", default="build/signoff", help="folder of the sign-off runs")
+    parser.add_argument("--abstracts", default="build/flow/abstract",
+                        help="folder of the partitions' Liberty views at each corner, as the top's sign-off reads them")
+    flat_timing.add_signoff_options(parser)
     parser.add_argument("--clock", choices=("ideal", "propagated"), default="propagated")
     parser.add_argument("--out", required=True)
     parser.add_argument("--damage-slvt", choices=LEVELS,
                         help="swap every second logic cell of the level to SLVT, in the session's copy alone")
+    parser.add_argument("--damage-top-parasitics", action="store_true",
+                        help="time scratch copies of the top's parasitics with every resistance 40 times larger")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
     options = parser.parse_args()
     os.chdir(ROOT)
@@ -116,19 +355,15 @@ def main():
     # Each level alone
     levels = {}
     views = {}
+    if not problems:
+        views, problems = flat_timing.level_views(options, out, "level_figures")
     for level in LEVELS if not problems else []:
         database = Path(getattr(options, level))
-        if not database.is_file():
-            problems.append(f"{level}: database {database} not found")
-            continue
-        extracted = flat_timing.signoff_views(level, database, options.signoff)
-        if extracted and "problem" in extracted:
-            problems.append(f"{level}: {extracted['problem']}")
-            continue
+        extracted = views[level]["spef"] if "run" in views[level] else None
         # The tile is timed in one session a corner, the other levels are counted once
         found = {key: [] for key in LINES}
         for corner in flat_timing.CORNERS if level == "dbf_tile" else ["SS"]:
-            session, failed = run_level(level, database, corner, extracted["spef"] if extracted else None,
+            session, failed = run_level(level, database, corner, extracted,
                                         options.clock, out, options.timeout, options.damage_slvt == level)
             problems += failed
             for key, matches in session.items():
@@ -136,14 +371,6 @@ def main():
         for match in found["damage"]:
             print(f"level_figures: deliberate damage, {match.group(1)} cells of {level} swapped to SLVT in the session")
         levels[level] = found
-        if extracted:
-            views[level] = extracted
-        else:
-            view, problem = flat_timing.export(level, database, options.views, out, options.timeout)
-            if problem:
-                problems.append(problem)
-            else:
-                views[level] = view
 
     # Cells, flavours and utilization
     counts = {}
@@ -209,10 +436,35 @@ def main():
                               f"insertion {float(earliest):.1f} to {float(latest):.1f} ps", target,
                               float(lowest) >= MACRO_LEAD)
 
-    # Boundary registers, flat, at both ends of every path between levels
+    # Boundary registers, flat, at both ends of every path between levels, and
+    # every boundary path in full, flat and on the partitions' views
     if len(views) == len(LEVELS):
+        if options.damage_top_parasitics:
+            views["dbf_top"]["spef"] = {corner: flat_timing.damage_spef(views["dbf_top"]["spef"][corner], out, corner)
+                                        for corner in flat_timing.CORNERS}
+        libraries = {corner: [Path(options.abstracts) / f"{partition}_{corner}.lib" for partition in ("dbf_tile", "dbf_wsum")]
+                     for corner in flat_timing.CORNERS}
+        judged = views["dbf_top"].get("judged", {})
+        for library in sum(libraries.values(), []):
+            if not library.is_file():
+                problems.append(f"timing view {library} not found")
+            elif flat_timing.sha256(library) not in judged.values():
+                problems.append(f"timing view {library} is not one that the top's sign-off judged")
+        jobs = [("flat", corner) for corner in flat_timing.CORNERS] + [("views", corner) for corner in flat_timing.CORNERS]
+
+        def run(job):
+            kind, corner = job
+            if kind == "flat":
+                return flat_timing.session("func", corner, views, options.clock, out, options.timeout,
+                                           out / f"flat_func_{corner}.jsonl")
+            return view_session(corner, views["dbf_top"]["netlist"], views["dbf_top"]["spef"][corner],
+                                libraries[corner], out, options.timeout)
+
+        with ThreadPoolExecutor(max_workers=2) as pool:
+            results = dict(zip(jobs, pool.map(run, jobs)))
+        unshared = {}
         for corner in flat_timing.CORNERS:
-            mode, _, status, log, _ = flat_timing.session("func", corner, views, options.clock, out, options.timeout)
+            mode, _, status, log, _ = results["flat", corner]
             _, failed = flat_timing.judge(mode, corner, status, log, options.clock)
             problems += [problem for problem in failed if "negative slack" not in problem]
             skews = [line for line in log.read_text().splitlines() if flat_timing.LINES["skew"].match(line)]
@@ -237,6 +489,18 @@ def main():
                     report.measure(f"clock path of the worst boundary pair, {corner}",
                                    f"{launch} to {capture}, {float(shared):.1f} ps shared, {float(unshared_launch):.1f} "
                                    f"and {float(unshared_capture):.1f} ps unshared")
+                longest = [flat_timing.LINES["unshared"].match(line) for line in lines]
+                longest = [match for match in longest if match]
+                if len(longest) != 1:
+                    problems.append(f"flat {corner}: {len(longest)} longest unshared clock path lines, expected one, see {log}")
+                else:
+                    _, launch, capture, shared, unshared_launch, unshared_capture, count, unread = longest[0].groups()
+                    if int(unread):
+                        problems.append(f"flat {corner}: {unread} of {count} boundary pairs have no clock path to compare")
+                    unshared[corner] = float(unshared_launch) + float(unshared_capture)
+                    report.measure(f"longest clock path not shared by the ends of a boundary path, {corner}",
+                                   f"{unshared[corner]:.1f} ps ({float(unshared_launch):.1f} and {float(unshared_capture):.1f}) "
+                                   f"from {launch} to {capture}, {float(shared):.1f} ps shared, over {count} paths")
                 spreads = [flat_timing.LINES["spread"].match(line) for line in lines]
                 spreads = [match for match in spreads if match]
                 if len(spreads) != len(flat_timing.INSTANCES) - 1:
@@ -247,6 +511,16 @@ def main():
                     report.measure(f"{level} port registers about the level's mean, {corner}",
                                    f"{float(lowest):+.1f} to {float(highest):+.1f} ps on {count} registers, "
                                    f"mean {float(mean):.1f} ps")
+        flat, on_views = {}, {}
+        for corner in flat_timing.CORNERS:
+            flat[corner], failed = read_paths(out / f"flat_func_{corner}.jsonl", f"flat {corner}")
+            problems += failed
+            view_paths, failed = results["views", corner]
+            problems += failed
+            on_views[corner], failed = read_paths(view_paths, f"views {corner}")
+            problems += failed
+        if options.clock == "propagated" and len(unshared) == len(flat_timing.CORNERS):
+            problems += boundary_budget(report, flat, on_views, unshared)
     elif not problems:
         problems.append("views of some levels are missing, so the boundary clocks were not measured")
 
@@ -254,7 +528,7 @@ def main():
         print(f"level_figures: {problem}")
     failed = report.failures + len(problems)
     print(f"LEVEL FIGURES {'FAIL' if failed else 'PASS'} ({report.failures} figures failed, {len(problems)} problems, "
-          f"{time.monotonic() - started:.0f} s)")
+          f"{report.misses} listed misses, {time.monotonic() - started:.0f} s)")
     return 1 if failed else 0
 
 
