@@ -63,6 +63,7 @@
       "+test=mbist_fault +memory_fault=1 +cases=build/eco/src/tests/cases",
       "+test=mbist_fault +memory_fault=2 +cases=build/eco/src/tests/cases",
       "+test=mbist_fault +memory_fault=3 +cases=build/eco/src/tests/cases",
+      "+test=mbist_rerun +memory_fault=1 +memory_fault_edge=9461 +memory_fault_end=11440 +cases=build/eco/src/tests/cases",
       "+test=bounds +cases=build/eco/src/tests/cases"
     ]
   },

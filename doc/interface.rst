@@ -487,6 +487,15 @@ a rerun reports any fault that a run has found since the reset, not only in
 this run. After a failing run, every rerun reports a fault, and a result for
 one run alone needs a reset ahead of it. A reset during a rerun stops it like
 any run, and both outputs are low from the third edge after ``rst_n`` falls.
+A start at either of the two edges after ``rst_n`` falls is still taken in,
+like any transfer there, so after a finished run it starts a rerun that the
+reset then stops, and done and fail can already be low from the second edge.
+A start held high through a reset starts a first run at the first accepting
+edge, because a first run needs no rising start.
+
+Note that a rerun accepted at exactly t + 1938 leaves ``mbist_done`` high for
+a single edge (t + 1939, which is s + 1). A controller that samples done
+slowly should wait for it before it raises start.
 
 Scan
 ----

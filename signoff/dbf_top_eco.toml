@@ -45,18 +45,20 @@ reason = "scan flops are swapped in after synthesis and stitched after global pl
 [frozen]
 start = "build/flow/dbf_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_mbist_ctrl.start_previous$_DFF_P_", "FILLER_*"]
-reason = "start_previous is the ECO's one new flop and so a new sink of the clock tree; fillers are taken out only where the ECO's cells stand, and the rest of each gap is filled again"
+except = ["u_mbist_ctrl.start_previous$_DFF_P_"]
+reason = "start_previous is the ECO's one new flop and so a new sink of the clock tree"
 
-# Targets of the ECO, from the patch's size: 26 gates and one flop, the
-# fillers under them, and the nets whose pins change with their neighbours
+# Targets of the ECO, from the patch's size: 26 gates and one flop, and the
+# nets whose pins change (28 that the script rewires and 27 new ones). The
+# fillers that the new cells replace are physical cells, which the frozen
+# placement does not count.
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 27
 
 [[goal]]
 figure = "cells_removed"
-max = 150
+max = 0
 
 [[goal]]
 figure = "cells_moved"
@@ -68,4 +70,14 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 55
+
+# a rerun that leaves the sequencer where the last run ended must be caught
+[[fault]]
+patch = "tests/faults/mbist_rerun_partial_clear.patch"
+fails = "bench:run/test=mbist_rerun"
+
+# a start held high across the end of a run must not restart it
+[[fault]]
+patch = "tests/faults/mbist_rerun_level_start.patch"
+fails = "bench:run/test=mbist_rerun"
