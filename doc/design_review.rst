@@ -351,19 +351,29 @@ route and the trunk had moved round the block's west end (rows E1 to E4).
        about 360 ps a side at SS, so OCV on them is about 36 ps and with 30
        ps of skew exceeds the 64 ps reserve.
      - serious
-     - Not fixed in this release. The cure is a clock pin on the
-       weight-and-sum's south edge fed from the centre, which needs the
-       partition rebuilt. The flat timing run measures what OCV leaves on
-       these paths.
-     - flat timing (group ``dbf_wsum.tile*_y_in``, setup at SS and hold at
-       FF)
+     - The clock pin is not moved, since that rebuilds the partition. The
+       reserve is derived from the built design instead: the 30 ps skew
+       limit, 5% of the longest unshared clock path at SS (1,314.8 ps) and
+       the measured view error (58.1 ps) give 153.8 ps, and the top route
+       gets the 410.2 ps left, against a longest boundary route of 114.6 ps.
+       The hold side asks 77.7 ps of data delay at FF, and the 119 boundary
+       paths under it are listed with their figures.
+     - level figures of 26 December 2026 on the release 1.1 databases
+       (boundary reserve, top route and hold minimum lines), flat timing
+       of the same day
    * - E2
      - The top port budgets hold nothing back for the 5% derate on the
        registers' insertion (about 20 ps at SS).
      - moderate
-     - None: sign-off times every top port with the derates against the
-       registers' mean arrival, and the two long routes pass there.
-     - top sign-off (setup and hold of every top port)
+     - The top port budgets now state the derate on the registers'
+       insertion, up to 35 ps of setup at SS and 21 ps of hold at FF,
+       which leaves the south ports 359 ps and the tile chains 199 ps for
+       the top's buffer and route. Sign-off times every top port with the
+       derates against the registers' mean arrival, and the two long routes
+       pass there.
+     - top sign-off of run P12 (setup and hold of every top port), and the
+       boundary registers' insertion in the level figures of 26 December
+       2026
    * - E3
      - The specification's figure for a leaf on the root was stale for the
        trunk.

@@ -640,8 +640,8 @@ Boundary paths
 
 Every path between two levels runs from a register in one to a register in
 the other. Of the 864 ps that remain after the setup uncertainty, each
-partition keeps 150 ps on its side, the top route gets at most 500 ps, and
-the rest is held back.
+partition keeps 150 ps on its side. The reserve is derived from the built
+design, and the top route gets what is left.
 
 =================================================  ======
 Part                                               ps
@@ -650,40 +650,64 @@ clock period                                       889
 setup uncertainty                                  25
 left for the path                                  864
 launching partition (clock to output, to the pin)  150
-top route, at most                                 500
 capturing partition (pin to register, setup)       150
-held back, at least 60                             64
+reserve, as measured at SS                         153.8
+top route, what is left                            410.2
 =================================================  ======
 
-The reserve covers clock skew between the levels (at most 30 ps at the
-registers of a boundary path), OCV on the clock paths that the two ends do not
-share, and the error of the partitions' timing views. The views are written
+The reserve holds three parts, each taken at SS from the flat timing of the
+final layouts with sign-off's parasitics:
+
+=====================================================  ========
+Part of the reserve                                    ps
+=====================================================  ========
+clock skew at the boundary registers, the limit        30
+OCV, 5% of the longest unshared clock path (1,314.8)   65.7
+error of the partitions' timing views, optimistic      58.1
+reserve                                                153.8
+=====================================================  ========
+
+The unshared clock path is the sum of both ends' clock paths after the last
+pin that they share, over every boundary path. The longest runs from a
+stage of the top's weight write bus (``u_weight_data``) to the
+weight-and-sum's ``u_weights`` registers (653.3 and 661.5 ps, with 29.0 ps
+shared at the root). The view error is the top's slack on the views less the
+flat slack of the same boundary path, and only the side where the views see
+more slack counts. Its worst case is the MBIST command input ``bist_read`` of
+tile 3. Both timings reach the pin at the same time, but the view's check at
+the pin asks 58 ps less than the tile's own path from the pin to its
+register in flat timing.
+
+The top route is the top's part of a path launched in a partition, from the
+output of the partition's last cell to the input of the receiving
+partition's first cell or to the top register's data pin. It includes the
+partitions' short port wires. The longest is 114.6 ps at SS, from tile 0's
+``bist_fail`` output to the top's fail return register, well within the
+410.2 ps.
+
+The hold side asks a minimum data delay at FF (from the launching clock pin
+to the capturing data pin) of every boundary path. It covers the skew limit,
+OCV on the longest unshared clock path at FF (793.9 ps, from a lane output
+register of tile 0 to the weight-and-sum) and the hold uncertainty, which gives
+30 + 39.7 + 8 = 77.7 ps. Of the 506 boundary paths, 119 are shorter, down to
+51.0 ps on the ``beam_`` paths into the top's ``m_beam`` registers. Each is
+listed by the level figures with its figure and flat hold slack, and they
+would be padded in a later ECO round. The check fails only where a listed
+path has negative flat hold slack. The worst is +8.9 ps, on a ``beam_`` path.
+
+The views are written
 from the routed partitions without a driving cell on the clock port, which
 alone would add 25 ps to every arc, with the transition of the BUFx8 that
 drives each partition pin (15 ps at SS, 12 at TT, 10 at FF), one corner a
 session, on the partition's sign-off parasitics read as SPEF.
 
-As built, the flat timing run with sign-off's parasitics measures the parts
-of the reserve as follows.
-
-===================================  ===============  ===============
-Part                                 SS               FF
-===================================  ===============  ===============
-skew at the boundary registers       20.3 ps          17.1 ps
-clock path not shared (worst pair)   636 + 656 ps     169 + 187 ps
-OCV on that path (5% of it)          about 65 ps      about 18 ps
-===================================  ===============  ===============
-
-So the reserve does not cover a boundary path that would use all 500 ps of
-top route: skew and OCV together take about 85 ps at SS. The paths as built
-are far shorter than that (the worst boundary setup in flat timing is
-+354.7 ps at SS, and the worst boundary hold +8.9 ps at FF), but the budget
-holds only because of it. The paths between the weight-and-sum or the north
-channel and the tiles share only the root (review row E1), and a clock pin on
-the weight-and-sum's south edge fed from the centre would cut their unshared
-path to the arms. The flat timing run across both levels with extracted
-parasitics is the final judge. Every partition port
-gets the delays that follow from the 150 ps.
+The measured skew is 20.3 ps at SS and 17.1 ps at FF, within its limit.
+The paths between the weight-and-sum or the north channel and the tiles
+share only the root (review row E1), which is why the unshared path is so
+long. A clock pin on the weight-and-sum's south edge fed from the centre
+would cut it to the arms, but needs the partition rebuilt. The flat timing
+run across both levels with extracted parasitics is the final judge. Every
+partition port gets the delays that follow from the 150 ps.
 
 =====================  =========  =========
 Partition port         Max delay  Min delay
@@ -704,23 +728,33 @@ the top's registers, so the insertion delay of the top's distribution is not
 part of them, and chip integration sees it in the hand-off timing models. The
 time left inside follows from the period and the setup uncertainty.
 
+The derate is not part of that count, though. Sign-off times every port with
+5% OCV against the registers' mean arrival, so the early derate on a
+capturing register's clock (or the late one on a launching register's) takes
+5% of that register's insertion from the time left inside. The boundary
+registers' insertion reaches 691 ps at SS and 422 ps at FF, so each top port
+gives up to 35 ps of its setup budget at SS, and each input needs up to 21 ps
+more data delay than the register's hold at FF.
+
 =================  ========  ============  ==================================================
 Interface          External  Left inside   Covers
 =================  ========  ============  ==================================================
-south elements     320 ps    544 ps        top buffer, route and the tile's input stage
-                                           (150 ps), so 394 ps for buffer and route
+south elements     320 ps    544 ps        top buffer, route, the tile's input stage
+                                           (150 ps) and the derate (35 ps), so 359 ps for
+                                           buffer and route
 configuration      400 ps    464 ps        the top's input registers of ``s_cfg`` and
-                                           ``rst_n`` in the east region
-beam output        440 ps    424 ps        ``m_beam`` register, buffer and route to the pin
-test               480 ps    384 ps        test port buffers, and for the tile chains the
-                                           route to the tile's pins (234 ps with the tile's
-                                           150 ps)
+                                           ``rst_n`` in the east region, and the derate
+beam output        440 ps    424 ps        ``m_beam`` register, buffer and route to the pin,
+                                           and the derate
+test               480 ps    384 ps        test port buffers, the derate, and for the tile
+                                           chains the route to the tile's pins (199 ps with
+                                           the tile's 150 ps and 35 ps of derate)
 =================  ========  ============  ==================================================
 
 Two routes are long for their budget. The top's copy of port 0's valid and tag
 runs from below T0 over the tile and along the channel to the frame timer in
-the east region, about 330 um in the 394 ps of the south ports. The chains of
-T3 run about 300 um from the west edge in 234 ps, and this holds in func and
+the east region, about 330 um in the 359 ps of the south ports. The chains of
+T3 run about 300 um from the west edge in 199 ps, and this holds in func and
 mbist too, because the scan cell's check on its scan input has a default arc
 that ``scan_en`` = 0 does not switch off.
 
@@ -732,7 +766,7 @@ Budget                               Plan    Limit
 ===================================  ======  =======
 latency, tile port to beam sample    25      32
 phase broadcast, cycles              5       7
-boundary path reserve, ps            64      60
+top route on a boundary path, ps     114.6   410.2
 static IR drop, partition + top      1 + 2%  3%
 MBIST run, edges                     1,939
 SLVT share of cells                          32%

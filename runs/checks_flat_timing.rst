@@ -197,3 +197,44 @@ third reads both clock paths from the boundary path itself. It first took its
 lists with a loop variable that overwrote the endpoint's name, and the summary read one
 boundary endpoint where there are 506; that was caught by reading the
 summary, and the lists now have their own variable.
+
+Release 1.2
+-----------
+
+The check now times each level on the netlist and parasitics of the sign-off
+run that judged its database. A run has judged a database when the
+database's sha256 stands among the files that its ``report.json`` lists, and
+its extraction passed. Before, the newest sign-off netlist was chosen by file
+date, and a database newer than it fell back to an estimate from placement
+with one line saying so. The database and the sign-off run of each level come
+from the command line (``CHECKS_ODB_dbf_top``, ``CHECKS_SIGNOFF_dbf_top`` and
+the same for the partitions), so the top's ECO database can be checked with
+its own run. Stages that sign-off never judges (``CHECKS_STAGE=4_place``, for
+example) take the estimate only when asked (``--estimate-parasitics``, which
+the make rules add for them).
+
+The run of 26 December 2026 (``make flat-timing
+CHECKS_BUILD=build/checks/budget_levels``, scripts at commit 7e7e465) read
+the release 1.1 databases with runs T11, W13 and P12 and gave the figures of
+release 1.1 exactly::
+
+  flat_timing: dbf_top database build/flow/dbf_top/6_final.odb judged by the sign-off run in build/signoff/dbf_top (verdict PASS): netlist build/signoff/dbf_top/layout/final.v, extracted parasitics build/signoff/dbf_top/parasitics/SS.spef, build/signoff/dbf_top/parasitics/FF.spef
+  func   SS                  354.7      0.0      55.6               22.0      0.0      25.1  PASS (506 boundary endpoints, 93 s)
+  func   FF                  529.7      0.0       8.9              207.5      0.0       7.9  PASS (506 boundary endpoints, 92 s)
+  mbist  SS                  354.7      0.0      55.6               22.0      0.0      25.1  PASS (510 boundary endpoints, 95 s)
+  mbist  FF                  529.7      0.0       8.9              207.5      0.0       7.9  PASS (510 boundary endpoints, 91 s)
+  shift  SS                 3465.7      0.0      55.6              607.2      0.0      14.8  PASS (510 boundary endpoints, 99 s)
+  shift  FF                 3640.7      0.0       8.9             1295.0      0.0       7.9  PASS (510 boundary endpoints, 96 s)
+  FLAT TIMING PASS (284 s)
+
+Given a sign-off run that judged another database, the check fails before
+any session::
+
+  make flat-timing CHECKS_BUILD=build/checks/budget_nosignoff CHECKS_SIGNOFF_dbf_top=build/signoff/dbf_wsum
+  flat_timing: dbf_top: the sign-off run in build/signoff/dbf_wsum did not judge build/flow/dbf_top/6_final.odb (sha256 a3220badb1381914), so it has no extraction of this layout
+  FLAT TIMING FAIL (0 s)
+
+Each session also prints the longest clock path that the two ends of a
+boundary path do not share, over all boundary paths, and, when the level
+figures ask for it, writes every boundary path in full for the boundary
+budget (checks_level_figures.rst, Release 1.2).

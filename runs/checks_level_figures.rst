@@ -170,3 +170,101 @@ one layout. On the release 1.0 build the skew read 38.2 ps at SS and 40.0 ps
 at FF and the port registers spread the same (run record "Clock distribution
 for release 1.1"); the worst pair's clock path was not measured there, since
 the versions of that line run on it could not find the path.
+
+Release 1.2
+-----------
+
+The level figures now derive the boundary budget from the built design
+(design specification, Boundary paths). Both flat sessions in mode ``func``
+write every boundary path in full, and two more OpenSTA sessions time the
+same paths on the top alone, with the partitions as the Liberty views that
+the top's sign-off judged (``flow/check_view_timing.tcl``). A boundary path
+is matched at both levels by its launching level and the pin where it ends
+in the top's own timing: the receiving partition's input pin, or the top
+register's data pin. Every one of the 506 paths matched at both corners.
+
+The run of 26 December 2026 (``make level-figures
+CHECKS_BUILD=build/checks/budget_levels``, scripts at commit 7e7e465) read
+the release 1.1 databases, each with the sign-off run that judged it: tile
+``6_final.odb`` (sha256 772c0fbd...) with run T11, weight-and-sum
+(02940004...) with W13 and top (a3220bad...) with P12. Every earlier figure
+read as in release 1.1, and the new lines were::
+
+  MEASURED longest clock path not shared by the ends of a boundary path, SS: 1314.8 ps (653.3 and 661.5) from u_weight_data.stage[26]$_DFF_P_/CLK to u_wsum/u_weights.request_bank$_DFF_P_/CLK, 29.0 ps shared, over 506 paths
+  MEASURED longest clock path not shared by the ends of a boundary path, FF: 793.9 ps (396.4 and 397.5) from u_tile0/farrow_q.sample[3]$_DFF_P_/CLK to u_wsum/g_lane[0].u_lane.sample_q[3]$_DFF_P_/CLK, 16.5 ps shared, over 506 paths
+  MEASURED view error on the boundary paths, setup SS: views +58.1 ps (top to u_tile3/bist_read) to -8.9 ps (u_tile1 to g_channel[1].u_fail_return.stage[0]$_SDFF_PN0_/D) against flat slack over 506 paths
+  MEASURED view error on the boundary paths, hold FF: views +16.7 ps (u_tile3 to u_wsum/tile3_y_q[2]) to -12.3 ps (top to u_tile0/cfg_wr) against flat slack over 506 paths
+  MEASURED longest top route on a boundary path, SS: 114.6 ps from u_tile0/output1601/Y to g_channel[0].u_fail_return.stage[0]$_SDFF_PN0_/D, over 233 paths launched in a partition
+  BUDGET boundary reserve, SS: 153.8 ps (30 ps skew limit, 65.7 ps OCV on 1314.8 ps of unshared clock path, 58.1 ps view error)
+  PASS longest top route on a boundary path, SS: 114.6 ps, target at most 864 - 2 x 150 - 153.8 = 410.2 ps
+  BUDGET boundary hold minimum, FF: 77.7 ps of data delay (30 ps skew limit, 39.7 ps OCV on 793.9 ps of unshared clock path, 8 ps hold uncertainty)
+  MEASURED shortest boundary data delay, FF: 51.0 ps from u_wsum/u_accumulate.beam_q[19]$_SDFFCE_PN1P_/QN to m_beam_tdata[43]$_DFF_P_/D, over 506 paths
+  LISTED MISS boundary data delay under the hold minimum, FF: 51.0 ps from u_wsum/u_accumulate.beam_q[19]$_SDFFCE_PN1P_/QN to m_beam_tdata[43]$_DFF_P_/D, flat hold slack +10.7 ps, minimum 77.7 ps
+  (118 more listed misses)
+  PASS flat hold slack of the boundary paths under the hold minimum, FF: 119 of 506 paths, worst +8.9 ps, target at least 0 ps
+  LEVEL FIGURES PASS (0 figures failed, 0 problems, 119 listed misses, 129 s)
+
+The longest unshared clock path is not the worst skew pair's. At SS the
+two nearly agree (636.0 and 656.2 ps on the worst pair), but at FF the worst
+pair (a ``beam_`` path, 169.4 and 186.5 ps) shares 234 ps of the clock, while
+the tile to weight-and-sum paths share only 16.5 ps. The hold minimum takes
+the longest, so it is 77.7 ps rather than the 55.8 ps that the worst pair
+would give. Under 55.8 ps lie only the 23 ``beam_`` paths.
+
+The view error at SS comes from the capture side in the tiles. On the worst
+path, into tile 3's ``bist_read``, flat timing and the views reach the pin at
+the same time (839.2 ps), but the view's setup check at the pin asks 58 ps
+less than the tile's path from the pin through its hold and input buffers to
+``bist.read``. The other large errors are on the tiles' other inputs from
+the top's registers (``rst_n``, ``bist_write``, ``bist_addr``, ``cfg_wr``,
+``phase_value``, 32 to 55 ps) and the weight-and-sum's ``rst_n`` (32.5 ps).
+We did not find the cause inside the view, and the error stays in the
+reserve as measured.
+
+The 119 paths under the hold minimum are short hops between neighbouring
+registers of the two levels:
+
+====================================================  =====
+Paths                                                 Count
+====================================================  =====
+``beam_`` into the top's ``m_beam`` registers         24
+phase broadcast stages into the tiles (with strobe)   77
+tiles' fail bits into the top's fail return stages    11
+MBIST command stages into the tiles                   4
+configuration stages into the tiles' offsets          2
+weight write stage into the weight-and-sum            1
+====================================================  =====
+
+All keep positive flat hold slack at FF, so they stand as listed misses, to
+be padded in a later ECO round.
+
+To see the new lines fail, ``--damage-top-parasitics`` times scratch copies
+of the top's SS and FF parasitics with every net resistance 40 times larger,
+in the flat and the view sessions alike (``build/checks/budget_damaged``)::
+
+  level_figures: deliberate damage, the top's net resistances times 40 in build/checks/budget_damaged/figures/dbf_top_SS.damaged.spef
+  MEASURED view error on the boundary paths, setup SS: views +760.0 ps (top to u_tile1/rst_n) to +2.3 ps (u_tile3 to g_channel[3].u_fail_return.stage[3]$_SDFF_PN0_/D) against flat slack over 506 paths
+  MEASURED longest top route on a boundary path, SS: 1961.0 ps from u_tile0/output1601/Y to g_channel[0].u_fail_return.stage[0]$_SDFF_PN0_/D, over 233 paths launched in a partition
+  BUDGET boundary reserve, SS: 1077.0 ps (30 ps skew limit, 287.1 ps OCV on 5741.0 ps of unshared clock path, 760.0 ps view error)
+  FAIL longest top route on a boundary path, SS: 1961.0 ps, target at most 864 - 2 x 150 - 1077.0 = -513.0 ps
+  FAIL flat hold slack of the boundary paths under the hold minimum, FF: 481 of 506 paths, worst -1227.0 ps, target at least 0 ps
+  LEVEL FIGURES FAIL (4 figures failed, 0 problems, 481 listed misses, 146 s)
+
+The other two failures are the boundary skew at both corners, which the
+damaged clock nets spread to over 1,200 ps.
+
+The parasitics are now taken only from the sign-off run that judged each
+database, found by the database's sha256 among the files that the run's
+``report.json`` judged, with a passing extraction. Before, the newest
+sign-off netlist was taken by file date, and a database newer than it was
+timed on an estimate from placement with one line saying so. A database that
+no run judged now fails, here the top's ECO database while its sign-off run
+does not exist yet::
+
+  make level-figures CHECKS_BUILD=build/checks/budget_nosignoff CHECKS_ODB_dbf_top=build/flow/dbf_top_eco/6_final.odb CHECKS_SIGNOFF_dbf_top=build/signoff/dbf_top_eco
+  level_figures: dbf_top: no sign-off report with judged files in build/signoff/dbf_top_eco ([Errno 2] No such file or directory: 'build/signoff/dbf_top_eco/report.json')
+  LEVEL FIGURES FAIL (0 figures failed, 1 problems, 0 listed misses, 0 s)
+
+The view comparison runs in mode ``func`` only, where the views serve every
+mode. The top route is measured between cells, so it includes the short port
+wires inside both partitions and errs long.
