@@ -23,3 +23,22 @@ route-clock-image:
 	  $(OVERVIEW_DATABASES) $(ROUTE_CLOCK_IMAGE) $(ROUTE_CLOCK_WIDTH)
 
 .PHONY: overview-image route-clock-image
+
+# The functional ECO in the west region: the self-test controller, the ECO's
+# cells and the routed wires of the nets on them. The window holds every cell
+# of the controller and the ECO (x 47.9 to 59.9 um, y 83.4 to 102.9 um), the
+# weight-and-sum's west edge and the row channel cells that the nets reach;
+# the script stops if one of those cells lies outside it.
+ECO_IMAGE = runs/dbf_top_eco_west.png
+ECO_IMAGE_WIDTH = 1200
+ECO_IMAGE_WINDOW = 42 78 66 104
+ECO_IMAGE_DATABASES = $(FLOW_BUILD)/dbf_top_eco/6_final.odb $(FLOW_BUILD)/dbf_tile/6_final.odb
+
+eco-image:
+	@for database in $(ECO_IMAGE_DATABASES) $(ROUTE_CLOCK_WSUM); do \
+	  [ -s $$database ] || { echo "overview: $$database is missing; build the top and its ECO first"; exit 1; }; \
+	done
+	@$(OPENROAD) -python -no_init -no_splash -exit flow/overview_image.py --eco $(ROUTE_CLOCK_WSUM) \
+	  --window $(ECO_IMAGE_WINDOW) $(ECO_IMAGE_DATABASES) $(ECO_IMAGE) $(ECO_IMAGE_WIDTH)
+
+.PHONY: eco-image
