@@ -519,7 +519,10 @@ def main():
             problems += failed
             on_views[corner], failed = read_paths(view_paths, f"views {corner}")
             problems += failed
-        if options.clock == "propagated" and len(unshared) == len(flat_timing.CORNERS):
+        if options.clock == "ideal":
+            report.figure("boundary budget", "not measurable, ideal clock: the databases hold no clock tree",
+                          "reserve, top route and hold minimum from the built design", False)
+        elif len(unshared) == len(flat_timing.CORNERS):
             problems += boundary_budget(report, flat, on_views, unshared)
     elif not problems:
         problems.append("views of some levels are missing, so the boundary clocks were not measured")
