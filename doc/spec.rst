@@ -695,11 +695,11 @@ listed by the level figures with its figure and flat hold slack, and they
 would be padded in a later ECO round. The check fails only where a listed
 path has negative flat hold slack. The worst is +8.9 ps, on a ``beam_`` path.
 
-The views are written
-from the routed partitions without a driving cell on the clock port, which
-alone would add 25 ps to every arc, with the transition of the BUFx8 that
-drives each partition pin (15 ps at SS, 12 at TT, 10 at FF), one corner a
-session, on the partition's sign-off parasitics read as SPEF.
+The views are written from the routed partitions without a driving cell on
+the clock port, which alone would add 25 ps to every arc, with the transition
+of the BUFx8 that drives each partition pin (15 ps at SS, 12 at TT, 10 at
+FF), one corner a session, on the partition's sign-off parasitics read as
+SPEF.
 
 The measured skew is 20.3 ps at SS and 17.1 ps at FF, within its limit.
 The paths between the weight-and-sum or the north channel and the tiles
