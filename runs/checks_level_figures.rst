@@ -218,8 +218,15 @@ less than the tile's path from the pin through its hold and input buffers to
 ``bist.read``. The other large errors are on the tiles' other inputs from
 the top's registers (``rst_n``, ``bist_write``, ``bist_addr``, ``cfg_wr``,
 ``phase_value``, 32 to 55 ps) and the weight-and-sum's ``rst_n`` (32.5 ps).
-We did not find the cause inside the view, and the error stays in the
-reserve as measured.
+Over the 273 paths from the top's registers into a partition, the error
+follows the transition at the partition's first cell (correlation 0.85). It
+is about 18 ps where the transition is 15 to 18 ps, and 40 to 58 ps where
+long top nets arrive with 117 to 336 ps (``cfg_wr`` of tile 0 has 336 ps at
+SS, from a 42.7 fF net). The views' setup checks are single values, so they
+cannot follow the transition, and they carry no OCV on the partition's own
+clock and data paths, which likely makes up most of the 18 ps. This is an
+inference from the figures and was not checked inside the views, and the
+error stays in the reserve as measured.
 
 The 119 paths under the hold minimum are short hops between neighbouring
 registers of the two levels:
