@@ -344,8 +344,14 @@ route and the trunk had moved round the block's west end (rows E1 to E4).
      - The IR runs use the workload's activity, while in MBIST a macro's
        write clock runs every second edge (about 4.6 mW against 3.9).
      - minor
-     - Not done: no IR run with MBIST activity. Listed as open.
-     - none
+     - None needed. Sign-off's power and drop were run at every level with
+       the activity of the self-test run (over the whole run and over one
+       self-test alone). A macro then draws 4.78 mW, and the tile's drop
+       rises to 0.45% on VDD and 0.52% on VSS against its 1%; the
+       weight-and-sum's and the top's fall. Added over the levels this is
+       1.15% and 1.29% against 3%, under the workload's 1.13% and 2.22%.
+     - run record of the static drop with the self-test's activity
+       (release 1.2)
    * - E1
      - The paths from the tiles to the weight-and-sum share only the root,
        about 360 ps a side at SS, so OCV on them is about 36 ps and with 30
@@ -388,3 +394,153 @@ route and the trunk had moved round the block's west end (rows E1 to E4).
        and the pads only cover the partitions' own latencies. The residual is
        reported at each corner.
      - flat timing boundary skew at SS and FF
+
+A restructured distribution after release 1.1 (not built)
+---------------------------------------------------------
+
+Release 1.1 left row E1 open. A plan to feed every partition pin and register
+group from the die's centre, with the weight-and-sum's clock pin moved to its
+south edge, was read against the requirements. It was dropped, and E1 is
+closed in the budget instead (Partition ports in the specification), so the
+layouts of release 1.1 stay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covered by
+   * - G1
+     - Fed from the centre, each end of a tile to weight-and-sum path still
+       has about 370 ps of clock below the centre at SS. OCV on it is about
+       37 ps, and with the 30 ps of allowed skew the sum is 67 ps, over the
+       64 ps reserve before any view error.
+     - serious
+     - Not built. The reserve is derived from the built design (skew limit,
+       OCV on the longest unshared path and the measured view error), and
+       the top route gets the rest, checked against the longest measured
+       boundary route.
+     - level figures: longest boundary route, view error and the reserve's
+       sum against their budgets
+   * - G2
+     - Moving the weight-and-sum's clock pin rebuilds a signed-off partition
+       (LEF, pin order and views) whose port margins are +6.6 ps setup and
+       +1.3 ps hold, to cure an overrun on paper on paths with +354.7 ps of
+       flat setup slack.
+     - serious
+     - Not built. Release 1.1's layouts stay.
+     - none needed
+   * - G3
+     - The north channel's registers would part from the weight-and-sum at
+       the centre, not at its leaf, which raises OCV on the short beam and
+       reset paths from about 14 to 23 ps at FF, all of the +8.9 ps boundary
+       hold margin.
+     - moderate
+     - Not built.
+     - none needed
+   * - G4
+     - An arm round the east end reaches the north channel only east of
+       about x = 120 um within the other branches' arrival.
+     - moderate
+     - Not built.
+     - none needed
+   * - G5
+     - Flavour swaps do not scale from SS to FF as BUFx8 pads do (skew falls
+       from 20.3 to 17.1 ps while insertion falls by 0.61), and the plan
+       called every clock buffer LVT.
+     - minor
+     - The specification names the trim's flavours, and skew and hold are
+       judged at FF as well as SS.
+     - flat timing at SS and FF
+
+Self-test rerun and the boundary budget (release 1.2)
+-----------------------------------------------------
+
+Release 1.2 adds the self-test's rerun without a reset, as a functional ECO
+on the routed top, and derives the boundary budget from the built design.
+The changed plan (Memory BIST and Partition ports) was read with the built
+RTL, constraints and records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covered by
+   * - H1
+     - A start held high across the end of a run relaunches at once, so done
+       is high for one edge in every 1,939, and a controller that drops start
+       on seeing done cannot stop the rerun.
+     - serious
+     - A rerun launches only on a rising start (low at the accepting edge
+       before). One flop holds the start request of the edge before.
+     - bench run ``test=mbist_rerun``: a start held across the end of a run
+   * - H2
+     - If only done and fail are cleared, a rerun resumes at background 1,
+       element 7, address 63, makes two operations and reports done at about
+       s + 21, a pass on one word. Equivalence cannot see this.
+     - serious
+     - An accepted start clears background, element, address, step and
+       drain count as well as done and fail.
+     - bench run ``test=mbist_rerun``: done at s + 1939 on a rerun, and a
+       memory fault that appears after a clean run caught by the rerun
+   * - H3
+     - Done and fail fall one edge after the start is accepted, so a checker
+       that samples from s + 1 reads the last run's result, and a start one
+       edge before done rises is dropped silently.
+     - serious
+     - The interface gives the edge from which done and fail are low after a
+       start (s + 2) and the first edge at which a start is taken after a run
+       (t + 1938).
+     - bench run ``test=mbist_rerun``: starts at t + 1937 (ignored) and
+       t + 1938 (taken), outputs checked at s + 1 and s + 2
+   * - H4
+     - The tiles' fail bits are sticky until reset, so after a failing run
+       every rerun reports a fault.
+     - moderate
+     - Kept. The interface says that fail reports any fault since reset and
+       that a result for one run needs a reset.
+     - bench run ``test=mbist_rerun`` and the gate-level self-test: a rerun
+       after a failing run
+   * - H5
+     - The budget re-split holds a reserve for setup but none for hold. The
+       worst boundary hold (+8.9 ps at FF, ``beam_`` to ``m_beam``) would
+       fall to about -4 ps if the skew drifted to its 30 ps limit.
+     - moderate
+     - A hold side of the boundary budget: a minimum data delay at FF of
+       30 ps, 5% of the longest unshared FF clock path (793.9 ps) and the
+       8 ps uncertainty, 77.7 ps in all. The 119 boundary paths under it
+       (beam, phase broadcast, fail return, MBIST command and configuration
+       stages) are listed with their data delay and flat hold slack, the
+       worst +8.9 ps; they are not padded in this release, and the check
+       fails on a negative flat hold slack.
+     - level figures of the release build: hold minimum and the listed
+       paths, and flat timing hold at FF
+   * - H6
+     - The released top is filled, so new cells need fillers removed, which
+       the frozen placement check counts as removed cells. A new flop is a
+       new clock sink, and it is not scannable unless stitched.
+     - minor
+     - The ECO removes only the fillers under its cells and lists fillers
+       and the new flop under the frozen table's exceptions. The flop is
+       stitched into top chain 31.
+     - sign-off of the ECO configuration (frozen, goals, structure) and the
+       scan shift simulation
+   * - H7
+     - The south and test port budgets keep no reserve for the 5% early
+       derate on the registers' insertion (about 34 ps at SS on the element
+       registers).
+     - minor
+     - The top port budgets state the derate: 5% of the boundary registers'
+       insertion (up to 691 ps at SS and 422 ps at FF) takes up to 35 ps of
+       setup and asks up to 21 ps more hold data delay, which leaves 359 ps
+       for the south ports and 199 ps for the tile chains (specification,
+       Timing budgets). Sign-off's port timing includes the derate.
+     - top sign-off port timing, and the boundary registers' insertion in
+       the level figures

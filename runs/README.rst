@@ -17,7 +17,9 @@ placed database; their figures are the flow's own at that stage, and W14d and
 W14e were stopped after their tree figures. Run P10 stopped at global route,
 whose estimate its figures are. Run P11 was not signed off, and its flow
 figures rest on an extraction that missed the new clock nets (see its
-record). The records explain the runs that decided something.
+record). Run E1 is the top's functional ECO on the routed top of P12, with
+its own sign-off configuration. The records explain the runs that decided
+something.
 
 ====  ========  =======================  =====  ========  ========  =========  ========  =======  =============
 Run   Level     RTL and change           Stage  WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC      Area (um2)
@@ -63,6 +65,7 @@ W14e  dbf_wsum  buffers every 25 um      cts    n/a       n/a       n/a        n
 P10   dbf_top   drop over the wsum       grt    -1.7      -1.7      -29.8      0         not run  43,347
 P11   dbf_top   trunk, arm without wire  final  n/a       n/a       n/a        0         not run  43,347
 P12   dbf_top   arm with a tile's wire   final  +42.8     0.0       +13.7      0         0        43,347
+E1    dbf_top   ECO: self-test rerun     final  +43.8     0.0       +14.1      0         0        43,347
 ====  ========  =======================  =====  ========  ========  =========  ========  =======  =============
 
 Records
@@ -102,3 +105,7 @@ Records
 * ``clock_distribution.rst``: the top's clock distribution for release 1.1
   (runs P10 to P12), the attempts on the weight-and-sum's port registers
   (runs W14a to W14e) and the boundary skew before and after.
+* ``dbf_top_eco.rst``: the self-test's rerun as a functional ECO on the
+  routed top (run E1), with the picture ``dbf_top_eco_west.png``.
+* ``ir_mbist.rst``: the static drop at every level with the self-test's
+  activity (review row D6).
