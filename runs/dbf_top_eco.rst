@@ -98,6 +98,13 @@ The worst setup path of the ECO's own logic runs from ``start_previous``
 through the AO21, the AND3 and the enable's OR to the clock gate's enable,
 with 565.7 ps to spare at SS in the flow's own timing.
 
+The layout and deck checks passed in the same way (placement, grid,
+routing, power, drop, LVS by tracing and the DRC deck in 601 s, and levels),
+as did size, crossings, coverage, the gate simulations and the mutants,
+whose one survivor is the clock-gate mutant that release 1.1 already has
+(``mutant_survivors.rst``). ``dbf_top_eco_west.png`` shows the controller's
+cells in the west region, the 27 new cells and the wires of their nets.
+
 What was not run here: the whole configuration in one run (the release
-build makes it), the DRC deck on the ECO's GDS at the time of writing, and
-the own checks on the ECO's top, which are recorded with the release build.
+build makes it), and the own checks on the ECO's top, which are recorded
+with the release build.

@@ -75,9 +75,9 @@ max = 55
 # a rerun that leaves the sequencer where the last run ended must be caught
 [[fault]]
 patch = "tests/faults/mbist_rerun_partial_clear.patch"
-fails = "bench:run/test=mbist_rerun"
+fails = "bench:run/test=mbist_rerun,memory_fault=1,memory_fault_edge=9461,memory_fault_end=11440,cases=cases"
 
 # a start held high across the end of a run must not restart it
 [[fault]]
 patch = "tests/faults/mbist_rerun_level_start.patch"
-fails = "bench:run/test=mbist_rerun"
+fails = "bench:run/test=mbist_rerun,memory_fault=1,memory_fault_edge=9461,memory_fault_end=11440,cases=cases"
