@@ -27,6 +27,20 @@ dbf_top,setup_slack_ns,0.052631
 dbf_top,synth_cells,3651
 dbf_top,timed_endpoints,8673
 dbf_top,wire_length_um,60372.8
+dbf_top_eco,bench_beam_interval_cycles,8
+dbf_top_eco,bench_latency_cycles,25
+dbf_top_eco,cell_area_um2,784.666
+dbf_top_eco,core_area_um2,43152.5
+dbf_top_eco,die_area_um2,43346.9
+dbf_top_eco,excepted_endpoints,136
+dbf_top_eco,exceptions,4
+dbf_top_eco,hold_slack_ns,0.01411
+dbf_top_eco,period_ns,0.889
+dbf_top_eco,power_mw,143.29
+dbf_top_eco,setup_slack_ns,0.043782
+dbf_top_eco,synth_cells,3734
+dbf_top_eco,timed_endpoints,8680
+dbf_top_eco,wire_length_um,60540.3
 dbf_wsum,bench_beam_interval_cycles,8
 dbf_wsum,bench_latency_cycles,25
 dbf_wsum,cell_area_um2,4968.98
