@@ -471,7 +471,7 @@ def check_partition_chains(report, block, tiles, wsum):
 
 
 # Top floorplan: rows of partitions, channels, orientations and the pin plan
-def check_top(report, settings, block):
+def check_top(report, settings, block, eco_prefix=None):
     die = block.getDieArea()
     width, height = um(die.dx(), block), um(die.dy(), block)
     report.item("dbf_top", "outline", ASPECT[0] <= width / height <= ASPECT[1],
@@ -596,6 +596,16 @@ def check_top(report, settings, block):
                     f"{inside} of {inside + outside} registers of {', '.join(units)} in the {side} region, "
                     f"at least {100 * REGION_SHARE:.0f}%")
 
+    # The functional ECO's gates in free sites of the west region, beside the controller
+    if eco_prefix:
+        cells = [inst for inst in block.getInsts() if plain(inst.getName()).startswith(eco_prefix)]
+        outside = [plain(inst.getName()) for inst in cells
+                   if inst.getPlacementStatus() == "NONE" or inst.getBBox().xMax() > sbox.xMin()
+                   or inst.getBBox().yMin() < max(tile_box.yMax() for tile_box in boxes)]
+        report.item("dbf_top", "ECO cells", bool(cells) and not outside,
+                    f"{len(cells) - len(outside)} of {len(cells)} cells named {eco_prefix}* in the west region"
+                    + (f", outside {outside[:3]}" if outside else ""))
+
     # Lane outputs under the matching weight-and-sum inputs
     inputs = {plain(iterm.getMTerm().getName()): iterm for iterm in wsum.getITerms()}
     for index, tile in enumerate(tiles):
@@ -618,6 +628,8 @@ def main():
                         choices=["dbf_tile", "dbf_wsum", "dbf_top"])
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override a make setting, as on make's command line")
+    parser.add_argument("--top-database", help="top database to judge, in place of the placed one of the top's build")
+    parser.add_argument("--eco-cells", metavar="PREFIX", help="name prefix of an ECO's cells, which the west region holds")
     arguments = parser.parse_args()
     report = Report()
     try:
@@ -628,8 +640,12 @@ def main():
         return 1
     for level in arguments.levels:
         out = os.path.join(ROOT, settings[level]["OUT_DIR"])
+        database = os.path.join(out, "4_place.odb")
+        if level == "dbf_top" and arguments.top_database:
+            database = os.path.join(ROOT, arguments.top_database)
+        print(f"check_floorplan: {level} database {os.path.relpath(database, ROOT)}")
         try:
-            placed = open_block(os.path.join(out, "4_place.odb"))
+            placed = open_block(database)
             if level in UTILIZATION:
                 floorplan = open_block(os.path.join(out, "2_floorplan.odb"))
                 check_utilization(report, level, settings, floorplan, placed)
@@ -639,7 +655,7 @@ def main():
                     check_tile_macros(report, placed)
             else:
                 check_keepouts(report, level, settings, placed)
-                found = check_top(report, settings, placed)
+                found = check_top(report, settings, placed, arguments.eco_cells)
                 if found:
                     check_partition_chains(report, placed, *found)
             check_layers(report, level, layers[level], placed)

@@ -29,6 +29,24 @@ CASES = {
     "fault1": (1, 1),
     "fault2": (2, 1),
     "fault3": (3, 1),
+    "rerun": (0, 0),
+    "rerun_first": (0, 0),
+    "rerun_early": (0, 0),
+    "rerun_held": (0, 0),
+    "rerun_fault1": (1, 1),
+}
+DEFAULT_CASES = ["clean", "fault1", "fault2", "fault3"]
+
+# A second start after the first run (release 1.2 on): its edge after the first start t, as an
+# offset from the first done edge t + N, whether it stays high from then on, and whether the
+# controller must take it. The first edge that can take one is t + N - 1.
+RERUN_GAP = 16
+RERUNS = {
+    "rerun": (RERUN_GAP, False, True),
+    "rerun_first": (-1, False, True),
+    "rerun_early": (-2, False, False),
+    "rerun_held": (-2, True, False),
+    "rerun_fault1": (RERUN_GAP, False, True),
 }
 
 # Random start content of a macro holds about half ones, 2048 of its 4096 bits
@@ -45,6 +63,11 @@ LINES = {
     "done": re.compile(r"MBIST mbist_done first high at edge (\d+) \(t \+ (\d+)\), mbist_fail ([01xz]), "
                        r"expected t \+ (\d+) and ([01])$"),
     "never": re.compile(r"MBIST mbist_done never high up to edge (\d+), expected at edge (\d+)$"),
+    "rerun": re.compile(r"RERUN mbist_start high at edge (\d+) \(t \+ (\d+)\)( and after)?, expected (accepted|ignored)$"),
+    "stayed": re.compile(r"RERUN mbist_done stayed high from edge (\d+) to (\d+)$"),
+    "lost": re.compile(r"RERUN mbist_done low from edge (\d+) \(s \+ (\d+)\), never high again up to edge (\d+)$"),
+    "again": re.compile(r"RERUN mbist_done low from edge (\d+) \(s \+ (\d+)\), high again at edge (\d+) "
+                        r"\(s \+ (\d+)\), mbist_fail ([01xz])$"),
     "delay": re.compile(r"DELAY mbist_done rose (\d+) ps after the clock edge$"),
     "result": re.compile(r"RESULT (\d+) edges, (\d+) errors$"),
     "pass": re.compile(r"MBIST BENCH PASS$"),
@@ -61,13 +84,17 @@ ICARUS_NOTES = [re.compile(r"\S+: warning: Timing checks are not supported\.( De
                            r"become copies of the original reference and data signals\.)?$")]
 
 
-def bench_length():
+def bench_length(testbench):
     """The mbist_done edge after the start, as the top-level testbench expects it."""
-    text = TESTBENCH.read_text()
+    text = testbench.read_text()
     found = re.findall(r"localparam\s+int\s+BistLength\s*=\s*(\d+)\s*;", text)
     if len(found) != 1:
-        raise ValueError(f"{TESTBENCH.relative_to(ROOT)} gives {len(found)} BistLength values")
+        raise ValueError(f"{shown(testbench)} gives {len(found)} BistLength values")
     return int(found[0])
+
+
+def shown(path):
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
 
 
 def run(command, log, timeout, cwd=ROOT):
@@ -176,6 +203,10 @@ def simulate(command, log, timeout, case, seed, length, macros):
     command = command + [f"+seed={seed}", f"+length={length}", f"+expect_fail={expect_fail}"]
     if fault:
         command.append(f"+memory_fault={fault}")
+    rerun = RERUNS.get(case)
+    if rerun:
+        offset, held, accepted = rerun
+        command += [f"+rerun={length + offset}", f"+rerun_held={int(held)}", f"+rerun_accepted={int(accepted)}"]
     started = time.monotonic()
     status, output = run(command, log, timeout)
     seconds = time.monotonic() - started
@@ -231,11 +262,39 @@ def simulate(command, log, timeout, case, seed, length, macros):
         problems.append(f"the macro model announces no fault for +memory_fault={fault}")
     if not fault and faults:
         problems.append(f"the macro model announces a fault in the clean run: {faults[0]}")
+    # a rerun clears both outputs at s + 2 and is done again at s + N; an ignored start changes nothing
+    again = None
+    if rerun:
+        offset, held, accepted = rerun
+        heads = found["rerun"]
+        if len(heads) != 1 or int(heads[0].group(2)) != length + offset or bool(heads[0].group(3)) != held \
+                or heads[0].group(4) != ("accepted" if accepted else "ignored"):
+            problems.append("the bench ran without the rerun of this case")
+        elif accepted and found["again"]:
+            match = found["again"][0]
+            again = (int(match.group(2)), int(match.group(4)), match.group(5))
+            if again[0] != 2 or again[1] != length or again[2] != str(expect_fail):
+                problems.append(f"rerun at t + {length + offset}: mbist_done low from s + {again[0]}, high again at "
+                                f"s + {again[1]} with mbist_fail {again[2]}, specified s + 2, s + {length} and "
+                                f"{expect_fail}")
+        elif accepted and found["lost"]:
+            problems.append(f"rerun at t + {length + offset}: mbist_done low from s + {found['lost'][0].group(2)}, "
+                            f"never high again, specified at s + {length}")
+        elif accepted:
+            problems.append(f"rerun at t + {length + offset} not taken: mbist_done stayed high, specified low "
+                            f"from s + 2")
+        elif not found["stayed"]:
+            problems.append(f"start at t + {length + offset} taken, specified ignored")
+        else:
+            again = "ignored"
+    elif found["rerun"] or found["stayed"] or found["lost"] or found["again"]:
+        problems.append("RERUN lines in a case without a rerun")
     delays = [int(match.group(1)) for match in found["delay"]]
-    if done and len(delays) != 1:
-        problems.append(f"{len(delays)} DELAY lines, expected one")
+    rises = 2 if rerun and rerun[2] else 1
+    if done and len(delays) != rises:
+        problems.append(f"{len(delays)} DELAY lines, expected {rises}")
     return {"case": case, "seed": seed, "seconds": seconds, "done": done, "problems": problems,
-            "delay": delays[0] if delays else None,
+            "delay": delays[0] if delays else None, "again": again, "rerun": rerun, "length": length,
             "start": found["start"][0].groups() if found["start"] else None, "faults": faults}
 
 
@@ -248,6 +307,15 @@ def report(results, label):
         state = f"start scan_out {start[1]} done {start[2]} fail {start[3]}" if start else "no start state"
         if result["delay"]:
             outcome += f" ({result['delay']} ps after the edge)"
+        if result["rerun"]:
+            edge = f"t + {result['length'] + result['rerun'][0]}"
+            again = result["again"]
+            if again == "ignored":
+                outcome += f"; start at {edge}{' and after' if result['rerun'][1] else ''} ignored"
+            elif again:
+                outcome += f"; rerun at {edge}: done low from s + {again[0]}, again at s + {again[1]}, fail {again[2]}"
+            else:
+                outcome += f"; rerun at {edge}: not as specified"
         verdict = "pass" if not result["problems"] else "FAIL"
         print(f"mbist_gate: {label}{result['case']:6s} seed {result['seed']}: {outcome}, {state}, "
               f"{result['seconds']:.1f} s, {verdict}")
@@ -604,14 +672,14 @@ def annotated(options, out, netlists, modules, macros, length):
 
 # A fault patch of the macro model is applied to a copy, and runs as the only case, which
 # must end with mbist_fail. The model announces nothing, since no +memory_fault is given.
-def patched_model(patch, out):
+def patched_model(patch, source, out):
     targets = re.findall(r"^\+\+\+ b/(\S+)", patch.read_text(), re.M)
     expected = str(MACRO_MODEL.relative_to(ROOT))
     if targets != [expected]:
         raise ValueError(f"{patch} changes {targets}, expected {expected} alone")
     model = out / MACRO_MODEL.name
     model.unlink(missing_ok=True)
-    status, _ = run([tool("patch"), "--batch", "--fuzz=0", "-o", model, MACRO_MODEL, patch], out / "patch.log", 60)
+    status, _ = run([tool("patch"), "--batch", "--fuzz=0", "-o", model, source, patch], out / "patch.log", 60)
     if status != 0 or not model.is_file():
         raise ValueError(f"{patch} does not apply to {expected}, see {out / 'patch.log'}")
     return model
@@ -624,9 +692,12 @@ def main():
     parser.add_argument("--dbf_wsum", required=True, help="weight-and-sum netlist")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1])
-    parser.add_argument("--cases", nargs="+", choices=sorted(CASES), help="all cases unless given")
+    parser.add_argument("--cases", nargs="+", choices=list(CASES),
+                        help=f"cases to run, {' '.join(DEFAULT_CASES)} unless given")
     parser.add_argument("--patch", help="fault patch of the macro model, run alone in place of the cases")
     parser.add_argument("--length", type=int, help="mbist_done edge after the start, in place of the testbench's")
+    parser.add_argument("--model", default=str(MACRO_MODEL), help="macro model")
+    parser.add_argument("--testbench", default=str(TESTBENCH), help="top-level testbench that gives BistLength")
     parser.add_argument("--sdf", nargs="+", choices=sorted(CORNER_DELAYS),
                         help="run in Icarus on the kit's models with SDF at these corners")
     parser.add_argument("--signoff", default="build/signoff", help="sign-off runs with each level's parasitics")
@@ -641,7 +712,7 @@ def main():
     options = parser.parse_args()
     if options.patch and options.cases:
         parser.error("--patch runs its own case, so --cases cannot be given with it")
-    options.cases = options.cases or list(CASES)
+    options.cases = options.cases or list(DEFAULT_CASES)
     os.chdir(ROOT)
     started = time.monotonic()
     out = Path(options.out).resolve()
@@ -651,17 +722,19 @@ def main():
     # inputs
     netlists = [Path(getattr(options, level)).resolve() for level in LEVELS]
     patch = [Path(options.patch)] if options.patch else []
-    problems = [f"{path} not found" for path in netlists + patch + [BENCH, MACRO_MODEL, TESTBENCH]
+    model = ROOT / options.model
+    testbench = ROOT / options.testbench
+    problems = [f"{path} not found" for path in netlists + patch + [BENCH, model, testbench]
                 if not path.is_file()]
     if not os.environ.get("FLOW_HOME"):
         problems.append("FLOW_HOME is not set")
     if problems:
         return finish(label, problems, started)
     try:
-        length = options.length if options.length is not None else bench_length()
-        options.model = MACRO_MODEL
+        length = options.length if options.length is not None else bench_length(testbench)
+        options.model = model
         if patch:
-            options.model = patched_model(patch[0], out)
+            options.model = patched_model(patch[0], model, out)
             options.cases = [patch[0].stem]
             CASES[patch[0].stem] = (0, 1)
             print(f"mbist_gate: macro model {options.model} with {patch[0]}")
@@ -669,7 +742,7 @@ def main():
         macros, problems = macro_paths(modules)
         if problems:
             return finish(label, problems, started)
-        source = "--length" if options.length is not None else f"BistLength of {TESTBENCH.relative_to(ROOT)}"
+        source = "--length" if options.length is not None else f"BistLength of {shown(testbench)}"
         print(f"mbist_gate: netlists {' '.join(str(path) for path in netlists)}")
         print(f"mbist_gate: mbist_done expected at t + {length} ({source})")
         if options.sdf:

@@ -12,8 +12,7 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-BUILD = Path("build/reset_xcheck")
-BENCH = ["tests/reset/dbf_reset_tb.sv", "tests/reset/ICGx1_ASAP7_75t_L.v", "tb/fakeregfile_64x64.sv"]
+BENCH = ["tests/reset/dbf_reset_tb.sv", "tests/reset/ICGx1_ASAP7_75t_L.v"]
 KIT_CELLS = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 # Icarus ignores the kit's conditional specify paths and says so. Before version 13 it also leaves the
@@ -26,6 +25,8 @@ LINES = {
     "traffic": re.compile(r"TRAFFIC edges (\d+) to (\d+): (\d+) frames, (\d+) configuration words in (\d+) packets, "
                           r"(\d+) beam samples$"),
     "mbist": re.compile(r"MBIST started at edge (\d+), done at edge (\d+), mbist_fail ([01])$"),
+    "rerun": re.compile(r"RERUN started at edge (\d+), done low at edge (\d+), done again at edge (\d+), "
+                        r"mbist_fail ([01])$"),
     "known": re.compile(r"KNOWN control outputs (known from edge (\d+)|unknown at the end)$"),
     "result": re.compile(r"RESULT (\d+) edges, (\d+) checked, (\d+) beam samples, (\d+) errors$"),
     "pass": re.compile(r"RESET XCHECK PASS$"),
@@ -65,8 +66,10 @@ def parse(output):
     return found, problems
 
 
-def judge(found):
+def judge(found, rerun):
     problems = []
+    if len(found["rerun"]) != (1 if rerun else 0):
+        problems.append(f"{len(found['rerun'])} RERUN lines, expected {1 if rerun else 0}")
     for key in ("reset", "traffic", "mbist", "known", "result"):
         if len(found[key]) != 1:
             problems.append(f"{len(found[key])} {key.upper()} lines, expected one")
@@ -94,6 +97,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--traffic-edges", type=int, default=600)
+    parser.add_argument("--design", default="design.json", help="design file with the RTL file list")
+    parser.add_argument("--macro-model", default="tb/fakeregfile_64x64.sv")
+    parser.add_argument("--rerun", action="store_true", help="a second memory self-test run from done, no reset")
+    parser.add_argument("--out", default="build/reset_xcheck", help="work folder")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each tool")
     options = parser.parse_args()
     os.chdir(ROOT)
@@ -112,22 +119,25 @@ def main():
     elif not kit.is_file():
         problems.append(f"{kit} not found")
     try:
-        rtl = json.load(open("design.json"))["files"]
+        rtl = json.load(open(options.design))["files"]
     except (OSError, ValueError, KeyError) as error:
-        problems.append(f"design.json gives no file list: {error}")
+        problems.append(f"{options.design} gives no file list: {error}")
         rtl = []
-    problems += [f"{name} not found" for name in BENCH + rtl if not Path(name).is_file()]
+    bench = BENCH + [options.macro_model]
+    problems += [f"{name} not found" for name in bench + rtl if not Path(name).is_file()]
     if problems:
         return finish(problems, started)
 
     # build: the bench comes first for its timescale and the kit file is a library read last.
     # Immediate assertions of the macro model stay in, the RTL's concurrent ones are left out.
-    BUILD.mkdir(parents=True, exist_ok=True)
-    image = BUILD / "dbf_reset_tb.vvp"
+    build = Path(options.out)
+    build.mkdir(parents=True, exist_ok=True)
+    print(f"reset-xcheck: RTL of {options.design}, macro model {options.macro_model}")
+    image = build / "dbf_reset_tb.vvp"
     image.unlink(missing_ok=True)
     command = [tools["iverilog"], "-g2012", "-gsupported-assertions", "-s", "dbf_reset_tb", "-o", str(image)]
-    command += BENCH + rtl + ["-l", str(kit)]
-    status, output = run(command, BUILD / "build.log", options.timeout)
+    command += bench + rtl + ["-l", str(kit)]
+    status, output = run(command, build / "build.log", options.timeout)
     version = subprocess.run([tools["iverilog"], "-V"], stdout=subprocess.PIPE, stderr=subprocess.DEVNULL,
                              text=True).stdout.splitlines()
     print(f"{tools['iverilog']}: {version[0] if version else 'no version'}")
@@ -137,19 +147,20 @@ def main():
             print(line)
     if status != 0 or not image.is_file():
         return finish([f"iverilog failed ({'time-out' if status is None else f'exit {status}'}), "
-                       f"see {BUILD / 'build.log'}"], started)
+                       f"see {build / 'build.log'}"], started)
     if undriven:
         return finish([f"this Icarus leaves {len(undriven)} delayed signals of the kit's cell models undriven, "
-                       f"see {BUILD / 'build.log'}"], started)
+                       f"see {build / 'build.log'}"], started)
 
     # run
-    command = [tools["vvp"], "-n", str(image), f"+seed={options.seed}", f"+traffic_edges={options.traffic_edges}"]
-    status, output = run(command, BUILD / "run.log", options.timeout)
+    command = [tools["vvp"], "-n", str(image), f"+seed={options.seed}", f"+traffic_edges={options.traffic_edges}",
+               f"+rerun={int(options.rerun)}"]
+    status, output = run(command, build / "run.log", options.timeout)
     print(output, end="")
     if status is None:
         return finish([f"vvp timed out after {options.timeout} s"], started)
     found, problems = parse(output)
-    problems += judge(found)
+    problems += judge(found, options.rerun)
     if status != 0:
         problems.append(f"vvp exit {status}")
     return finish(problems, started)

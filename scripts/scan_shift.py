@@ -371,10 +371,11 @@ def run(command, log, timeout, cwd=None):
     return result.returncode, result.stdout
 
 
-def export_netlists(options, out, problems):
+def export_netlists(options, out, problems, databases=None):
     paths = {}
-    for level in LEVELS:
-        database = Path(getattr(options, level))
+    databases = databases or {level: getattr(options, level) for level in LEVELS}
+    for level, database in databases.items():
+        database = Path(database)
         if not database.is_file():
             problems.append(f"{level}: database {database} not found")
             continue
@@ -398,6 +399,37 @@ def export_netlists(options, out, problems):
         else:
             print(f"scan_shift: {level} netlist from {database}")
     return paths
+
+
+# Chains against those of a reference top, for an ECO: each chain the same flops in the same
+# order, apart from the flops that the ECO adds, each right after the flop that it names
+def compare_chains(chains, reference, added):
+    problems = []
+    placed = {}
+    for chain, flop, after in added:
+        flops = chains[chain]["flops"]
+        if flop not in flops:
+            problems.append(f"chain {chain}: the added flop {flop} is not in it")
+            continue
+        position = flops.index(flop)
+        before = flops[position - 1] if position else f"scan_in[{chain}]"
+        if before != after:
+            problems.append(f"chain {chain}: {flop} follows {before}, expected {after}")
+        placed.setdefault(chain, []).append(flop)
+        print(f"scan_shift: chain {chain}: {flop} is flop {position + 1}, after {before}")
+    for chain in range(CHAINS):
+        flops = [name for name in chains[chain]["flops"] if name not in placed.get(chain, [])]
+        old = reference[chain]["flops"]
+        if flops != old:
+            first = next((index for index, pair in enumerate(zip(flops, old)) if pair[0] != pair[1]),
+                         min(len(flops), len(old)))
+            problems.append(f"chain {chain}: {len(flops)} flops besides the added ones against {len(old)} in the "
+                            f"reference, first difference at flop {first + 1}")
+        elif chain in placed:
+            print(f"scan_shift: chain {chain}: {len(chains[chain]['flops'])} flops, {len(old)} in the reference")
+    if not problems:
+        print("scan_shift: every other chain holds the same flops as in the reference")
+    return problems
 
 
 # Deliberate damage in a scratch copy: the scan input of a chain's middle flop is tied low
@@ -657,6 +689,9 @@ def main():
     parser.add_argument("--views", nargs="*", default=[], help="partition Liberty views for the top's database")
     parser.add_argument("--out", required=True, help="work folder")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--reference-top", help="top database whose chains this top's must equal, apart from --added")
+    parser.add_argument("--added", nargs=3, action="append", default=[], metavar=("CHAIN", "FLOP", "AFTER"),
+                        help="a flop that the top adds to a chain, right after another")
     parser.add_argument("--break-chain", type=int, metavar="CHAIN",
                         help="tie the scan input of the chain's middle flop low in a scratch netlist")
     parser.add_argument("--openroad", default="openroad")
@@ -669,6 +704,13 @@ def main():
 
     problems = []
     paths = export_netlists(options, out, problems)
+    added = [(int(chain), flop, after) for chain, flop, after in options.added]
+    if options.reference_top:
+        (out / "reference").mkdir(exist_ok=True)
+        reference_paths = dict(paths)
+        reference_paths |= export_netlists(options, out / "reference", problems, {"dbf_top": options.reference_top})
+    elif added:
+        problems.append("--added needs --reference-top")
     if problems:
         return finish(problems, started)
     try:
@@ -676,10 +718,17 @@ def main():
         cells = liberty_cells(liberty_files(used_cells(modules)), set(used_cells(modules)))
         design = Design(modules, pin_directions(cells), "dbf_top")
         chains, _ = trace_chains(design)
+        if options.reference_top:
+            modules = read_netlists([reference_paths[level] for level in LEVELS])
+            reference, reference_problems = trace_chains(Design(modules, design.directions, "dbf_top"))
+            compared = [f"reference: {problem}" for problem in reference_problems]
+            compared += compare_chains(chains, reference, added)
         if options.break_chain is not None:
             paths = break_chain(paths, chains, options.break_chain, out)
             design = Design(read_netlists([paths[level] for level in LEVELS]), design.directions, "dbf_top")
         chains, problems = trace_chains(design)
+        if options.reference_top:
+            problems += compared
     except (OSError, ValueError, KeyError) as error:
         return finish([f"netlist: {type(error).__name__}: {error}"], started)
     lengths = [len(chain["flops"]) for chain in chains.values()]

@@ -55,6 +55,13 @@ module dbf_mbist_gate_tb;
   int  start_edge;
   int  done_edge = -1;
   bit  done_fail;
+  int  rerun = -1;
+  int  rerun_held = 0;
+  int  rerun_accepted = 0;
+  int  rerun_edge = -1;
+  int  cleared_edge = -1;
+  int  again_edge = -1;
+  bit  again_fail;
   int  edges;
   int  clock_edges = 0;
   real edge_time = 0.0;
@@ -108,24 +115,35 @@ module dbf_mbist_gate_tb;
     if (errors <= report_limit) $display("ERROR %s", message);
   endfunction
 
-  // The values seen now are the ones that edge e takes
+  // The values seen now are the ones that edge e takes. An accepted rerun at edge s clears both
+  // outputs from s + 2 until its own done at s + length.
   function automatic void observe(int e);
     int expected_edge;
+    bit cleared;
     expected_edge = start_edge + length;
+    cleared = rerun_accepted && e >= rerun_edge + 2 && e < rerun_edge + length;
     if (e < FirstJudged) return;
     if (m_beam_tvalid !== 1'b0) error($sformatf("edge %0d: m_beam_tvalid is %b", e, m_beam_tvalid));
     if (mbist_done === 1'b1 && done_edge < 0) begin
       done_edge = e;
       done_fail = mbist_fail;
     end
-    if (e < expected_edge) begin
+    if (rerun_edge >= 0 && e >= rerun_edge + 2 && e >= expected_edge) begin
+      if (mbist_done === 1'b0 && cleared_edge < 0) cleared_edge = e;
+      if (mbist_done === 1'b1 && cleared_edge >= 0 && again_edge < 0) begin
+        again_edge = e;
+        again_fail = mbist_fail;
+      end
+    end
+    if (e < expected_edge || cleared) begin
       if (mbist_done !== 1'b0) error($sformatf("edge %0d: mbist_done is %b before edge %0d", e, mbist_done,
-                                               expected_edge));
+                                               cleared ? rerun_edge + length : expected_edge));
       if (mbist_fail !== 1'b0) error($sformatf("edge %0d: mbist_fail is %b before edge %0d", e, mbist_fail,
-                                               expected_edge));
+                                               cleared ? rerun_edge + length : expected_edge));
     end else begin
       if (mbist_done !== 1'b1) error($sformatf("edge %0d: mbist_done is %b, expected high from edge %0d", e,
-                                               mbist_done, expected_edge));
+                                               mbist_done, rerun_accepted && e >= rerun_edge + 2
+                                               ? rerun_edge + length : expected_edge));
       if (mbist_fail !== 1'(expect_fail)) error($sformatf("edge %0d: mbist_fail is %b, expected %0d", e,
                                                           mbist_fail, expect_fail));
     end
@@ -133,7 +151,8 @@ module dbf_mbist_gate_tb;
 
   task automatic drive(int e);
     rst_n = (e >= ResetEdges);
-    mbist_start = (e == start_edge);
+    mbist_start = (e == start_edge) || (e == rerun_edge)
+                  || (rerun_held != 0 && rerun_edge >= 0 && e > rerun_edge);
   endtask
 
   // The first edge comes after the inputs have settled, since the scan enable tree takes
@@ -161,8 +180,12 @@ module dbf_mbist_gate_tb;
     end
     if (!$value$plusargs("input_ns=%f", input_ns)) input_ns = 0.2;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    void'($value$plusargs("rerun=%d", rerun));
+    void'($value$plusargs("rerun_held=%d", rerun_held));
+    void'($value$plusargs("rerun_accepted=%d", rerun_accepted));
     start_edge = ResetEdges + 2;
-    edges = start_edge + length + HoldEdges;
+    rerun_edge = (rerun >= 0) ? start_edge + rerun : -1;
+    edges = (rerun_accepted ? rerun_edge : start_edge) + length + HoldEdges;
 
     // Reset at its minimum length, then a start at the first accepting edge
     drive(0);
@@ -184,6 +207,23 @@ module dbf_mbist_gate_tb;
     else
       $display("MBIST mbist_done first high at edge %0d (t + %0d), mbist_fail %b, expected t + %0d and %0d",
                done_edge, done_edge - start_edge, done_fail, length, expect_fail);
+    if (rerun_edge >= 0) begin
+      string held;
+      string outcome;
+      held = "";
+      if (rerun_held != 0) held = " and after";
+      outcome = "ignored";
+      if (rerun_accepted != 0) outcome = "accepted";
+      $display("RERUN mbist_start high at edge %0d (t + %0d)%s, expected %s", rerun_edge, rerun, held, outcome);
+      if (cleared_edge < 0)
+        $display("RERUN mbist_done stayed high from edge %0d to %0d", start_edge + length, edges - 1);
+      else if (again_edge < 0)
+        $display("RERUN mbist_done low from edge %0d (s + %0d), never high again up to edge %0d", cleared_edge,
+                 cleared_edge - rerun_edge, edges - 1);
+      else
+        $display("RERUN mbist_done low from edge %0d (s + %0d), high again at edge %0d (s + %0d), mbist_fail %b",
+                 cleared_edge, cleared_edge - rerun_edge, again_edge, again_edge - rerun_edge, again_fail);
+    end
     $display("RESULT %0d edges, %0d errors", edges, errors);
     if (errors == 0) $display("MBIST BENCH PASS");
     else $display("MBIST BENCH FAIL: %0d errors", errors);

@@ -63,6 +63,7 @@ module dbf_reset_tb;
 
   int seed = 1;
   int traffic_edges = 600;
+  int rerun = 0;
   int edge_index = 0;
   int out_of_reset;
   int known_from = -1;
@@ -184,8 +185,10 @@ module dbf_reset_tb;
   initial begin
     int reset_low;
     int bist_start_edge;
+    int cleared_edge;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("traffic_edges=%d", traffic_edges));
+    void'($value$plusargs("rerun=%d", rerun));
 
     // unknown inputs, then reset at its minimum length with the other inputs still unknown
     reset_low = UnknownEdges;
@@ -257,6 +260,41 @@ module dbf_reset_tb;
       check();
       drive_quiet();
       step();
+    end
+
+    // a rerun from done, for the release 1.2 controller, whose new start register has no reset
+    if (rerun != 0) begin
+      check();
+      drive_quiet();
+      mbist_start = 1'b1;
+      bist_start_edge = edge_index;
+      step();
+      while (mbist_done !== 1'b0 && edge_index <= bist_start_edge + 4) begin
+        check();
+        drive_quiet();
+        step();
+      end
+      cleared_edge = edge_index;
+      while (mbist_done !== 1'b1 && edge_index <= bist_start_edge + BistLimit) begin
+        check();
+        drive_quiet();
+        step();
+      end
+      if (cleared_edge > bist_start_edge + 4) begin
+        error($sformatf("rerun from edge %0d: mbist_done is %b at edge %0d, expected low from edge %0d",
+                        bist_start_edge, mbist_done, cleared_edge, bist_start_edge + 2));
+      end else if (mbist_done === 1'b1) begin
+        $display("RERUN started at edge %0d, done low at edge %0d, done again at edge %0d, mbist_fail %b",
+                 bist_start_edge, cleared_edge, edge_index, mbist_fail);
+      end else begin
+        error($sformatf("rerun from edge %0d: mbist_done is %b %0d edges after it", bist_start_edge, mbist_done,
+                        BistLimit));
+      end
+      repeat (4) begin
+        check();
+        drive_quiet();
+        step();
+      end
     end
 
     if (known_from < 0) $display("KNOWN control outputs unknown at the end");
