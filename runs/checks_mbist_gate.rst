@@ -297,3 +297,96 @@ kinds of run must be repeated on the rebuilt netlists (``make mbist-gate``
 then takes t + 1939 from the testbench), and the SDF run needs sign-off
 parasitics of the same layouts: an SPEF that does not match its netlist makes
 OpenSTA warn, and the check fails.
+
+Release 1.2: the rerun
+----------------------
+
+From release 1.2 a rising ``mbist_start`` after a run starts the self-test
+again without a reset (MILONGA-DBF interface, Memory self-test, A rerun). It is
+built as a functional ECO on the routed top, so the ECO's top netlist
+(``build/flow/dbf_top_eco/6_final.v``) is linked with the tile and
+weight-and-sum netlists of release 1.1. The bench now gives ``mbist_start`` a
+second time in the rerun cases, and ``MBIST_GATE_CASES`` (``--cases``) selects
+the cases to run. It defaults to the four cases above, since release 1.1 ignores
+a second start. The rerun cases are listed in ``MBIST_GATE_RERUN_CASES``. As
+before, the first run is accepted at t = 6, and N = 1939:
+
+============  ===========================  =======  ====================================================
+Case          Second start                 Fault    Expected
+============  ===========================  =======  ====================================================
+rerun         one edge, t + N + 16         none     accepted at s: both outputs low from s + 2, done
+                                                    again from s + N with fail low
+rerun_first   one edge, t + N - 1          none     the same, at the first edge that takes a start
+rerun_early   one edge, t + N - 2          none     ignored, done stays high
+rerun_held    t + N - 2 and every edge     none     ignored, since start is high at the edge before
+              after
+rerun_fault1  one edge, t + N + 16         fault1   accepted: fail high with the first done, low from
+                                                    s + 2, high again with done at s + N
+============  ===========================  =======  ====================================================
+
+The bench judges ``mbist_done``, ``mbist_fail`` and ``m_beam_tvalid`` at every
+edge up to 32 edges after the last expected done, and prints a ``RERUN`` line
+with the edges at which done fell and rose again, which the script checks
+against the case. A case with an accepted rerun must also show two rising
+edges of ``mbist_done``. The macro model and the testbench that gives N are
+taken from the ECO's patched copy (``MBIST_GATE_MODEL``,
+``MBIST_GATE_TESTBENCH``), which the patch leaves equal to ``tb/``.
+
+``make own-checks-eco`` runs all nine cases on seeds 1 to 3. On the ECO's
+netlist from the stage of commit 64c563b every one passed there (``MBIST GATE PASS (128 s)``), as it had in the
+same run made by hand before, ``make mbist-gate
+MBIST_GATE_TOP=build/flow/dbf_top_eco/6_final.v`` with the cases and the ECO's
+model and testbench, which printed::
+
+  mbist_gate: 102 cell types from the Liberty, 63851 instances in 3 modules, 16 macros
+  mbist_gate: Verilator build took 107 s
+  mbist_gate: clean  seed 1: mbist_done at t + 1939, mbist_fail 0, start scan_out 05226094f done 1 fail 0, 0.2 s, pass
+  mbist_gate: rerun  seed 1: mbist_done at t + 1939, mbist_fail 0; rerun at t + 1955: done low from s + 2, again at s + 1939, fail 0, start scan_out 05226094f done 1 fail 0, 0.6 s, pass
+  mbist_gate: rerun_first seed 1: mbist_done at t + 1939, mbist_fail 0; rerun at t + 1938: done low from s + 2, again at s + 1939, fail 0, start scan_out 05226094f done 1 fail 0, 0.5 s, pass
+  mbist_gate: rerun_early seed 1: mbist_done at t + 1939, mbist_fail 0; start at t + 1937 ignored, start scan_out 05226094f done 1 fail 0, 0.2 s, pass
+  mbist_gate: rerun_held seed 1: mbist_done at t + 1939, mbist_fail 0; start at t + 1937 and after ignored, start scan_out 05226094f done 1 fail 0, 0.3 s, pass
+  mbist_gate: rerun_fault1 seed 1: mbist_done at t + 1939, mbist_fail 1; rerun at t + 1955: done low from s + 2, again at s + 1939, fail 1, start scan_out 05226094f done 1 fail 0, 0.7 s, pass
+  MBIST GATE PASS (117 s)
+
+============  =========================  =====================================  ======
+Case          First ``mbist_done``       Second start                           Result
+============  =========================  =====================================  ======
+clean         t + 1939, fail 0           none                                   pass
+fault1 to 3   t + 1939, fail 1           none                                   pass
+rerun         t + 1939, fail 0           low from s + 2, done at s + 1939,      pass
+                                         fail 0
+rerun_first   t + 1939, fail 0           the same                               pass
+rerun_early   t + 1939, fail 0           ignored                                pass
+rerun_held    t + 1939, fail 0           ignored                                pass
+rerun_fault1  t + 1939, fail 1           low from s + 2, done at s + 1939,      pass
+                                         fail 1
+============  =========================  =====================================  ======
+
+Every case passed on seeds 1, 2 and 3. The rerun cases were not run with SDF.
+
+On release 1.1's netlist the rerun is missing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On release 1.1's top (``build/flow/dbf_top/6_final.v``), whose controller
+ignores every start after the first, the three cases with an accepted rerun
+fail and the two in which the start must be ignored pass::
+
+  make mbist-gate MBIST_GATE_CASES="rerun rerun_first rerun_early rerun_held rerun_fault1" MBIST_GATE_SEEDS=1 \
+    MBIST_GATE_OUT=build/checks/eco_mbist_gate_frozen
+
+  mbist_gate: rerun  seed 1: mbist_done at t + 1939, mbist_fail 0; rerun at t + 1955: not as specified, start scan_out 05226094f done 1 fail 0, 0.8 s, FAIL
+  mbist_gate: rerun_first seed 1: mbist_done at t + 1939, mbist_fail 0; rerun at t + 1938: not as specified, start scan_out 05226094f done 1 fail 0, 0.4 s, FAIL
+  mbist_gate: rerun_early seed 1: mbist_done at t + 1939, mbist_fail 0; start at t + 1937 ignored, start scan_out 05226094f done 1 fail 0, 0.2 s, pass
+  mbist_gate: rerun_held seed 1: mbist_done at t + 1939, mbist_fail 0; start at t + 1937 and after ignored, start scan_out 05226094f done 1 fail 0, 0.4 s, pass
+  mbist_gate: rerun_fault1 seed 1: mbist_done at t + 1939, mbist_fail 1; rerun at t + 1955: not as specified, start scan_out 05226094f done 1 fail 0, 0.7 s, FAIL
+  mbist_gate: rerun seed 1: edge 1963: mbist_done is 1 before edge 3900
+  mbist_gate: rerun seed 1: bench: 1937 errors
+  mbist_gate: rerun seed 1: rerun at t + 1955 not taken: mbist_done stayed high, specified low from s + 2
+  mbist_gate: rerun seed 1: 1 DELAY lines, expected 2
+  mbist_gate: rerun_fault1 seed 1: edge 1963: mbist_fail is 1 before edge 3900
+  MBIST GATE FAIL: rerun seed 1: edge 1963: mbist_done is 1 before edge 3900 and 17 more (113 s)
+
+Edge 1963 is s + 2 for the rerun accepted at s = 1961 (t + 1955). The first
+version of the bench printed the ``RERUN`` line with a padded string that the
+script did not read, and every rerun case failed on the ECO's netlist as an
+unread line until the line was fixed.

@@ -32,3 +32,96 @@ check-floorplan    PASS     0 failed
 Both failures are expected before clock tree synthesis. The macro clock lead
 that covers the macros' hold time exists only with the tree, and the clock
 figures need one. The figures of each check are in its own record.
+
+Release 1.2: the top with its ECO
+---------------------------------
+
+Release 1.2 changes only the top, by the functional ECO of the self-test's
+rerun, so its own checks read the ECO's top and release 1.1's partitions.
+``make own-checks-eco`` makes the ECO's patched copy of the RTL (``make
+eco-src``) and runs every check on the ECO's top, and it fails at the end if
+any of them failed. ``make own-checks`` still checks release 1.1 as before.
+
+=================  ============================================================
+Check              What it reads for the ECO
+=================  ============================================================
+scan-shift         ``build/flow/dbf_top_eco/6_final.odb``, chains compared with
+                   release 1.1's top (``make scan-shift-eco``)
+flat-timing,       ``CHECKS_ODB_dbf_top`` as above and
+level-figures      ``CHECKS_SIGNOFF_dbf_top=build/signoff/dbf_top_eco``
+reset-xcheck       the RTL of ``designs/dbf_top_eco.json`` and the macro model of
+                   the patched copy, with a rerun from done after the first run
+check-floorplan    the ECO's routed database in place of the top's placed one,
+                   and the ECO's cells (``eco_*``) in the west region
+                   (``make check-floorplan-eco``)
+mbist-gate         ``build/flow/dbf_top_eco/6_final.v``, the four cases and the
+                   five rerun cases
+proofs             the patched RTL (``PROOFS_RTL=build/eco/src/rtl``)
+=================  ============================================================
+
+Every output goes to ``build/checks/eco_final``. The first run was made on the
+ECO's database and netlist from the stage of commit 64c563b
+(``flow/eco_top.tcl`` on release 1.1's routed top), before the ECO had a
+sign-off run::
+
+  make own-checks-eco
+
+=================  =======  ===================================================
+Check              Result   Figures
+=================  =======  ===================================================
+scan-shift         PASS     34 chains, 10,899 flops, chain 31 of 240 with the
+                            new flop second, every other chain as in release 1.1
+flat-timing        FAIL     no sign-off run in ``build/signoff/dbf_top_eco``
+level-figures      FAIL     the same
+reset-xcheck       PASS     control outputs known from edge 7, the rerun done
+                            again 1,939 edges after its start
+check-floorplan    PASS     0 failed, 26 of 26 ECO cells in the west region
+mbist-gate         PASS     9 cases on seeds 1 to 3
+proofs             PASS     every proof on the patched RTL
+=================  =======  ===================================================
+
+::
+
+  SCAN SHIFT PASS (295 s)
+  flat_timing: dbf_top: no sign-off report with judged files in build/signoff/dbf_top_eco ([Errno 2] No such file or directory: 'build/signoff/dbf_top_eco/report.json')
+  FLAT TIMING FAIL (0 s)
+  LEVEL FIGURES FAIL (0 figures failed, 1 problems, 0 listed misses, 0 s)
+  RERUN started at edge 2598, done low at edge 2600, done again at edge 4537, mbist_fail 0
+  KNOWN control outputs known from edge 7
+  reset-xcheck PASS (4.7 s)
+  check_floorplan: PASS dbf_top ECO cells: 26 of 26 cells named eco_* in the west region
+  check_floorplan: 0 failed
+  MBIST GATE PASS (128 s)
+  tile_write_enable_reset_lost: SBY  9:42:52 [run_top] DONE (PASS, rc=0)
+  proofs: PASS
+  own-checks-eco: FAIL: flat-timing level-figures
+
+The whole run took 14 minutes. The one proof that reads the controller's
+registers, the ``top`` task of ``tile_write_enable_reset_lost`` (the self-test
+writes a word before it reads it, and its active flag falls only in reset),
+passes on the patched RTL as it did on release 1.1's, so both rules still hold
+with the rerun.
+
+Flat timing and the level figures take the top's parasitics from the sign-off
+run that judged its database, and the ECO's sign-off run had not been made, so
+both failed before any timing was read. They must be run again after it.
+
+The ECO adds ``start_previous``, which has no reset. It takes the registered
+start request, which is low in reset, so it is low before the reset ends. The reset simulation now ends with a second run from done
+(``RESET_XCHECK_RERUN=1``), and no control output was unknown in it. On
+release 1.1's RTL the same option fails, since the second start is ignored::
+
+  make reset-xcheck RESET_XCHECK_RERUN=1 RESET_XCHECK_OUT=build/checks/eco_reset_frozen
+
+  reset-xcheck: 0 RERUN lines, expected 1
+  reset-xcheck: 1 ERROR lines printed, the first at edge 2603: rerun from edge 2598: mbist_done is 1 at edge 2603, expected low from edge 2600
+  reset-xcheck FAIL (3.4 s)
+
+The floorplan check with ``--eco-cells eco_`` on release 1.1's top, which has
+no ECO cells, fails with ``FAIL dbf_top ECO cells: 0 of 0 cells named eco_* in
+the west region``, and a top database that does not exist fails with
+``FAIL dbf_top database: FileNotFoundError``. The failing inputs of the scan
+shift and the self-test are in their own records.
+
+Not checked: the rerun cases with SDF, a reset during a rerun, and the flat
+timing and level figures of the ECO's top.

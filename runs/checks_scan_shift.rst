@@ -83,3 +83,62 @@ trace and the simulation catch it::
 
 The 223 flops behind the tied input shift a constant, which leaves the chain
 inverted as ones.
+
+Release 1.2: the top with its ECO
+---------------------------------
+
+The functional ECO of release 1.2 adds one scan flop to the routed top,
+``u_mbist_ctrl.start_previous$_DFF_P_``, which is stitched into chain 31 right
+after ``u_mbist_ctrl.start_request$_DFF_P_``. The partitions are unchanged.
+``make scan-shift-eco`` runs the same check on the ECO's database
+(``build/flow/dbf_top_eco/6_final.odb``) with two more options.
+``--reference-top`` traces release 1.1's top (``build/flow/dbf_top/6_final.odb``)
+as well, and every chain must hold exactly the flops of the reference in the
+same order, apart from the flops named by ``--added``. Each added flop must stand
+right after the flop that the option gives. ``make scan-shift
+CHECKS_ODB_dbf_top=build/flow/dbf_top_eco/6_final.odb
+CHECKS_BUILD=build/checks/eco_final`` runs the plain check on the ECO's
+database, without the comparison.
+
+On the ECO's database from the stage of commit 64c563b and the partitions of
+release 1.1 the check passed in 286 s::
+
+  scan_shift: chain 31: u_mbist_ctrl.start_previous$_DFF_P_ is flop 2, after u_mbist_ctrl.start_request$_DFF_P_
+  scan_shift: chain 31: 240 flops, 239 in the reference
+  scan_shift: every other chain holds the same flops as in the reference
+  scan_shift: traced 34 chains of 239 to 445 flops, 10899 scan flops, at most 800 a chain
+  scan_shift: 102 cell types from the Liberty, 63851 instances in 3 modules
+  scan_shift: chain 30 dbf_top   239 flops, inversion 1, pattern B matches
+  scan_shift: chain 31 dbf_top   240 flops, inversion 0, pattern B matches
+  scan_shift: chain 32 dbf_top   239 flops, inversion 1, pattern B matches
+  scan_shift: chain 33 dbf_top   239 flops, inversion 1, pattern B matches
+  SCAN SHIFT PASS (286 s)
+
+=========  ==========================  ===========================
+Chain      Release 1.1 (P12)           Release 1.2 (ECO)
+=========  ==========================  ===========================
+0 to 23    303 flops each              303, the same flops
+24 to 29   445 flops each              445, the same flops
+30, 32,    239 flops each              239, the same flops
+33
+31         239 flops                   240, inverted no longer
+all        10,898 scan flops           10,899
+=========  ==========================  ===========================
+
+The simulation learned a length of 240 on chain 31 from the first pattern and
+matched the second, so the new flop shifts as traced. Its one more inverting
+stage turns chain 31 from inverted to not inverted.
+
+The comparison fails where the added flop is missing. With release 1.1's top
+as the database and the ECO's as the reference, the same options give::
+
+  scan_shift: chain 31 dbf_top   239 flops, inversion 1, pattern B matches
+  scan_shift: chain 31: the added flop u_mbist_ctrl.start_previous$_DFF_P_ is not in it
+  scan_shift: chain 31: 239 flops besides the added ones against 240 in the reference, first difference at flop 2
+  SCAN SHIFT FAIL (303 s)
+
+That run also shows chain 31 of release 1.1 with 239 flops and inverted, as
+the table gives. A flop that stands in the chain but after another flop than
+the one named fails with ``follows ..., expected ...``, which was seen when the
+comparison was first tried on the traced netlists alone, without the
+simulation.
