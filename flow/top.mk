@@ -248,9 +248,14 @@ HANDOFF_MODES = func mbist shift
 HANDOFF_SIGNOFF = $(ABSTRACT_PARASITICS)
 HANDOFF_THREADS ?= 2
 
-handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(2).spef
-handoff_inputs = $(foreach kind,odb gds v,$(FLOW_BUILD)/$(1)/6_final.$(kind)) constraints/$(1).sdc \
-  $(HANDOFF_SIGNOFF)/$(1)/report.json $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner)))
+# The top that is handed off: its build and sign-off folders. From release 1.2
+# it is the top with its functional ECO; HANDOFF_TOP=dbf_top gives release 1.1.
+HANDOFF_TOP ?= dbf_top_eco
+handoff_dir = $(if $(filter dbf_top,$(1)),$(HANDOFF_TOP),$(1))
+
+handoff_spef = $(HANDOFF_SIGNOFF)/$(call handoff_dir,$(1))/parasitics/$(2).spef
+handoff_inputs = $(foreach kind,odb gds v,$(FLOW_BUILD)/$(call handoff_dir,$(1))/6_final.$(kind)) constraints/$(1).sdc \
+  $(HANDOFF_SIGNOFF)/$(call handoff_dir,$(1))/report.json $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner)))
 HANDOFF_VIEWS = $(foreach partition,$(TOP_PARTITIONS),$(ABSTRACT_BUILD)/$(partition).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(ABSTRACT_BUILD)/$(partition)_$(corner).lib))
 HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))) $(HANDOFF_VIEWS)
@@ -260,13 +265,13 @@ HANDOFF_OUTPUTS = $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(
 
 # Files whose hash each level's sign-off report must hold, as level:file. The
 # top's run judged the partitions' GDS and views as well.
-handoff_judged = $(FLOW_BUILD)/$(1)/6_final.odb $(FLOW_BUILD)/$(1)/6_final.gds constraints/$(1).sdc
-HANDOFF_JUDGED = $(foreach level,$(HANDOFF_LEVELS),$(foreach file,$(call handoff_judged,$(level)),$(level):$(file))) \
-  $(foreach file,$(TOP_PARTITION_GDS) $(HANDOFF_VIEWS),dbf_top:$(file))
+handoff_judged = $(FLOW_BUILD)/$(call handoff_dir,$(1))/6_final.odb $(FLOW_BUILD)/$(call handoff_dir,$(1))/6_final.gds constraints/$(1).sdc
+HANDOFF_JUDGED = $(foreach level,$(HANDOFF_LEVELS),$(foreach file,$(call handoff_judged,$(level)),$(call handoff_dir,$(level)):$(file))) \
+  $(foreach file,$(TOP_PARTITION_GDS) $(HANDOFF_VIEWS),$(HANDOFF_TOP):$(file))
 
 # One OpenROAD session of flow/handoff.tcl: $(1) level, $(2) corner, $(3) log
 # name, $(4) settings of its own
-handoff_openroad = cd $(CURDIR) && LEVEL=$(1) CORNER=$(2) ODB=$(FLOW_BUILD)/$(1)/6_final.odb SPEF=$(call handoff_spef,$(1),$(2)) \
+handoff_openroad = cd $(CURDIR) && LEVEL=$(1) CORNER=$(2) ODB=$(FLOW_BUILD)/$(call handoff_dir,$(1))/6_final.odb SPEF=$(call handoff_spef,$(1),$(2)) \
   HANDOFF_DIR=$(HANDOFF) ABSTRACT_DIR=$(ABSTRACT_BUILD) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(4) \
   $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl \
   > $(HANDOFF)/logs/$(3).log 2>&1 || { tail -n 30 $(HANDOFF)/logs/$(3).log; exit 1; }
@@ -284,15 +289,16 @@ handoff:
 	  [ "$$(sha256sum < $$file | cut -d' ' -f1)" = "$$recorded" ] || \
 	    { echo "handoff: $$file is not the one that $$report judged"; exit 1; }; \
 	done
-	@for level in $(HANDOFF_LEVELS); do \
+	@for level in $(foreach level,$(HANDOFF_LEVELS),$(call handoff_dir,$(level))); do \
 	  echo "handoff: $$level sign-off verdict $$(grep -o '"verdict": "[A-Z]*"' $(HANDOFF_SIGNOFF)/$$level/report.json | cut -d'"' -f4)"; \
 	done
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
 	@for level in $(HANDOFF_LEVELS); do \
-	  cp $(FLOW_BUILD)/$$level/6_final.gds $(HANDOFF)/$$level.gds; \
-	  cp $(FLOW_BUILD)/$$level/6_final.v $(HANDOFF)/$$level.v; \
+	  dir=$$level; [ $$level = dbf_top ] && dir=$(HANDOFF_TOP); \
+	  cp $(FLOW_BUILD)/$$dir/6_final.gds $(HANDOFF)/$$level.gds; \
+	  cp $(FLOW_BUILD)/$$dir/6_final.v $(HANDOFF)/$$level.v; \
 	  for corner in $(HANDOFF_CORNERS); do \
-	    cp $(HANDOFF_SIGNOFF)/$$level/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; \
+	    cp $(HANDOFF_SIGNOFF)/$$dir/parasitics/$$corner.spef $(HANDOFF)/$${level}_$$corner.spef; \
 	  done; \
 	done
 	@cp $(HANDOFF_VIEWS) $(HANDOFF)
