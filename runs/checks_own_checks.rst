@@ -59,10 +59,10 @@ mbist-gate         ``build/flow/dbf_top_eco/6_final.v``, the four cases and the
 proofs             the patched RTL (``PROOFS_RTL=build/eco/src/rtl``)
 =================  ============================================================
 
-Every output goes to ``build/checks/eco_final``. The first run was made on the
-ECO's database and netlist from the stage of commit 64c563b
-(``flow/eco_top.tcl`` on release 1.1's routed top), before the ECO had a
-sign-off run::
+Every output goes to ``build/checks/eco_final``. The run was made on the ECO's
+database and netlist from the stage of commit 64c563b (``flow/eco_top.tcl`` on
+release 1.1's routed top), after the ECO's first whole sign-off run had given
+SIGNOFF PASS on that database. It took 18 minutes::
 
   make own-checks-eco
 
@@ -71,8 +71,11 @@ Check              Result   Figures
 =================  =======  ===================================================
 scan-shift         PASS     34 chains, 10,899 flops, chain 31 of 240 with the
                             new flop second, every other chain as in release 1.1
-flat-timing        FAIL     no sign-off run in ``build/signoff/dbf_top_eco``
-level-figures      FAIL     the same
+flat-timing        PASS     boundary setup +354.7 ps (SS), hold +55.6 ps (SS)
+                            and +8.9 ps (FF), overall setup +22.0 ps, hold
+                            +7.9 ps, as in release 1.1
+level-figures      PASS     0 failed, boundary skew 20.3 ps (SS) and 17.1 ps
+                            (FF), top 5,324 cells (5,297 in release 1.1)
 reset-xcheck       PASS     control outputs known from edge 7, the rerun done
                             again 1,939 edges after its start
 check-floorplan    PASS     0 failed, 26 of 26 ECO cells in the west region
@@ -82,34 +85,51 @@ proofs             PASS     every proof on the patched RTL
 
 ::
 
-  SCAN SHIFT PASS (295 s)
+  scan_shift: chain 31: 240 flops, 239 in the reference
+  SCAN SHIFT PASS (264 s)
+  flat_timing: dbf_top database build/flow/dbf_top_eco/6_final.odb judged by the sign-off run in build/signoff/dbf_top_eco (verdict PASS): ...
+  func   SS                  354.7      0.0      55.6               22.0      0.0      25.1  PASS (506 boundary endpoints, 93 s)
+  func   FF                  529.7      0.0       8.9              209.0      0.0       7.9  PASS (506 boundary endpoints, 94 s)
+  FLAT TIMING PASS (274 s)
+  level_figures: PASS clock skew between boundary registers, SS: 20.3 ps, insertion 662.4 to 690.8 ps, target at most 30 ps
+  level_figures: PASS clock skew between boundary registers, FF: 17.1 ps, insertion 400.8 to 421.7 ps, target at most 30 ps
+  LEVEL FIGURES PASS (0 figures failed, 0 problems, 119 listed misses, 133 s)
+  RERUN started at edge 2598, done low at edge 2600, done again at edge 4537, mbist_fail 0
+  KNOWN control outputs known from edge 7
+  reset-xcheck PASS (5.2 s)
+  check_floorplan: PASS dbf_top ECO cells: 26 of 26 cells named eco_* in the west region
+  check_floorplan: 0 failed
+  MBIST GATE PASS (8 s)
+  tile_write_enable_reset_lost: SBY 10:03:14 [run_top] DONE (PASS, rc=0)
+  proofs: PASS
+  own-checks-eco: PASS
+
+The 119 listed misses of the level figures are the boundary paths whose data
+delay at FF is under the budget's hold minimum while their flat hold slack
+stays positive (worst +8.9 ps), the same count as on release 1.1's top. The
+self-test took 8 s because Verilator reused its build of the same netlists from
+the run before. The 27 more cells at the top are the ECO's 26 gates and its
+flop.
+
+The one proof that reads the controller's registers, the ``top`` task of
+``tile_write_enable_reset_lost`` (the self-test writes a word before it reads
+it, and its active flag falls only in reset), passes on the patched RTL as it
+did on release 1.1's, so both rules still hold with the rerun.
+
+A first run, made before the ECO's sign-off run existed, passed the same five
+checks and failed flat timing and the level figures, which take the top's
+parasitics from the sign-off run that judged its database::
+
   flat_timing: dbf_top: no sign-off report with judged files in build/signoff/dbf_top_eco ([Errno 2] No such file or directory: 'build/signoff/dbf_top_eco/report.json')
   FLAT TIMING FAIL (0 s)
   LEVEL FIGURES FAIL (0 figures failed, 1 problems, 0 listed misses, 0 s)
-  RERUN started at edge 2598, done low at edge 2600, done again at edge 4537, mbist_fail 0
-  KNOWN control outputs known from edge 7
-  reset-xcheck PASS (4.7 s)
-  check_floorplan: PASS dbf_top ECO cells: 26 of 26 cells named eco_* in the west region
-  check_floorplan: 0 failed
-  MBIST GATE PASS (128 s)
-  tile_write_enable_reset_lost: SBY  9:42:52 [run_top] DONE (PASS, rc=0)
-  proofs: PASS
   own-checks-eco: FAIL: flat-timing level-figures
 
-The whole run took 14 minutes. The one proof that reads the controller's
-registers, the ``top`` task of ``tile_write_enable_reset_lost`` (the self-test
-writes a word before it reads it, and its active flag falls only in reset),
-passes on the patched RTL as it did on release 1.1's, so both rules still hold
-with the rerun.
-
-Flat timing and the level figures take the top's parasitics from the sign-off
-run that judged its database, and the ECO's sign-off run had not been made, so
-both failed before any timing was read. They must be run again after it.
-
 The ECO adds ``start_previous``, which has no reset. It takes the registered
-start request, which is low in reset, so it is low before the reset ends. The reset simulation now ends with a second run from done
-(``RESET_XCHECK_RERUN=1``), and no control output was unknown in it. On
-release 1.1's RTL the same option fails, since the second start is ignored::
+start request, which is low in reset, so it is low before the reset ends. The
+reset simulation now ends with a second run from done (``RESET_XCHECK_RERUN=1``),
+and no control output was unknown in it. On release 1.1's RTL the same option
+fails, since the second start is ignored::
 
   make reset-xcheck RESET_XCHECK_RERUN=1 RESET_XCHECK_OUT=build/checks/eco_reset_frozen
 
@@ -123,5 +143,4 @@ the west region``, and a top database that does not exist fails with
 ``FAIL dbf_top database: FileNotFoundError``. The failing inputs of the scan
 shift and the self-test are in their own records.
 
-Not checked: the rerun cases with SDF, a reset during a rerun, and the flat
-timing and level figures of the ECO's top.
+Not checked: the rerun cases with SDF, and a reset during a rerun.
