@@ -76,7 +76,8 @@ Configuration).
 ``rst_n`` must stay low for at least 4 edges. If it is first seen high at edge
 T, the first transfer that is taken is the one at edge T + 2 (interface
 specification, section Reset). A reset is
-also needed after every MBIST run before the beamformer is used again.
+also needed after every MBIST run before the beamformer is used again, but
+not between self-test runs.
 
 The beam output has no backpressure. The beam transport must take every beam
 sample in the cycle in which ``m_beam_tvalid`` is high, at a sustained rate of
@@ -181,8 +182,14 @@ shift    4.0 ns    none, ``scan_en`` timed as an input with 0 and 480 ps of dela
 =======  ========  =================================================================
 
 A self-test starts with ``mbist_start`` high at an edge out of reset, and
-``mbist_done`` rises 1,299 edges later with ``mbist_fail`` beside it
-(interface specification, section Memory self-test). The scan chains invert
+``mbist_done`` is seen high 1,939 edges later with ``mbist_fail`` beside it
+(interface specification, section Memory self-test). From release 1.2 the
+test controller can run the test again without a reset: ``mbist_start`` must
+be low for at least one edge and then high, at the edge at which done is
+seen or later. Done and fail are low from the second edge after the start,
+and the rerun's done comes 1,939 edges after it. ``mbist_fail`` stays high
+after a failing run until a reset, so the result of one run alone needs a
+reset before it. The scan chains invert
 on some stages, because the scan cell has only an inverted output. Patterns
 must be generated from the final netlist.
 
@@ -195,6 +202,8 @@ they stand. It rebuilds nothing. It stops with a message when an input is
 missing, or when a database, a GDS, a constraints file or a partition view is
 not the one that its level's sign-off report judged. Every file is named after
 its level (``dbf_tile``, ``dbf_wsum`` or ``dbf_top``), then its corner or mode.
+From release 1.2 the top's views are those of the top with its functional
+ECO, whose ports, pins and outline are release 1.1's.
 
 ==========  =====================================================  ================
 View        Contents                                               Per
