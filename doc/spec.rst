@@ -813,7 +813,16 @@ mbist         a full run of March C- and the mask pass with done and fail, the b
 mbist_fault   the same run with a memory fault in two macros of the macro model
               (``+memory_fault=1`` a stuck read bit, ``2`` a mask pin stuck enabled,
               ``3`` a mask pin stuck disabled), ``mbist_fail`` high with done
+mbist_rerun   (ECO only) reruns after a clean run and after a failing run, starts at
+              t + 1937 and t + 1938, a start held across the end of a run, a reset
+              in a rerun and a start in reset, a memory fault that appears after a
+              clean run, and traffic during and after the reruns
 ============  =======================================================================
+
+The ECO's configuration runs the patched bench, in which the mbist run's
+start after done is a rerun and the new run mbist_rerun is added; its fault
+patches must make mbist_rerun fail when a rerun clears only done and fail
+(review row H2) or takes a start that was already high (H1).
 
 Three planted faults in every macro (a stuck bit at word 63, a mask pin stuck
 enabled and one stuck disabled) are listed in the top's sign-off
@@ -835,7 +844,10 @@ One change has been made since, for review row S5: the self-test's mask pass
 cf755b4, so that every tile input still goes straight to a register). It
 widens the tile ports ``bist_write`` and ``bist_invert`` to two bits and adds
 no cell to the macro inputs. Every level
-was rebuilt from it on the outline below.
+was rebuilt from it on the outline below. Release 1.2 changes the self-test
+controller again, but as a functional ECO: ``rtl/`` keeps release 1.1's RTL,
+and the change is a patch that the build applies to a copy (see Memory
+self-test).
 
 The outline below is what the frozen netlists give at the utilization
 targets, with the die 3:1 and the channels of the top under 10 um. It is fixed
