@@ -544,3 +544,105 @@ RTL, constraints and records.
        Timing budgets). Sign-off's port timing includes the derate.
      - top sign-off port timing, and the boundary registers' insertion in
        the level figures
+
+Review of release 1.2 as specified
+----------------------------------
+
+One more reviewer read the requirements and the specification of release 1.2
+(Memory self-test, Timing budgets, Clocks, the interface's Memory self-test
+and Reset, and the partition budgets), without the RTL or the records, and
+worked the self-test edge by edge and the budget number by number. The
+figures of the budget were recomputed and agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covered by
+   * - J1
+     - A rerun gives no acknowledgement at s + 1: done and fail still show
+       the last run's result, and an ignored start leaves them so for good,
+       so a controller that polls done right after raising start records the
+       old result.
+     - moderate
+     - The interface states the handshake: done falling is the only sign
+       that a start was taken, and the controller waits to see done low
+       before it waits for done high. The outputs are not changed.
+     - bench run ``test=mbist_rerun`` (outputs checked at s + 1 and s + 2)
+   * - J2
+     - The clock of the new start register was not stated. On the
+       controller's gated clock it would freeze while done, so a start held
+       across the end, dropped and raised later would never be seen rising.
+     - moderate
+     - Both start registers are on the ungated clock, as built; the
+       specification now says so.
+     - bench run ``test=mbist_rerun``: start held across the end of a run,
+       dropped, and raised 100 edges later, accepted
+   * - J3
+     - The interface's reset paragraph counted edges after the fall of
+       ``rst_n`` ambiguously (third edge against r + 3).
+     - minor
+     - Restated with r, the first edge with ``rst_n`` low: outputs low from
+       r + 3, and from r + 2 after a start at r.
+     - bench runs ``test=mbist`` and ``test=mbist_rerun`` (outputs judged
+       from the third edge after the first low ``rst_n``)
+   * - J4
+     - A first run needs no rising start, so a start held high through a
+       reset for functional use starts a run and stops the beam.
+     - minor
+     - Kept, as in release 1.1. The interface and the integration notes say
+       that start must be low before ``rst_n`` rises.
+     - bench run ``test=mbist`` (start held high through reset)
+   * - J5
+     - The hold minimum is not met: 119 of 506 boundary paths lie under
+       77.7 ps, the worst 26.7 ps short, and the partition ports ask for no
+       minimum delay, so a faster partition output stage could pass its own
+       sign-off and fail flat hold.
+     - moderate
+     - Not fixed in this release: the paths are listed with their figures
+       (worst flat hold +8.9 ps). Assigning a minimum to the partition ports
+       or padding the short paths in the top is left for a later round.
+     - level figures (listed paths) and flat timing hold at FF
+   * - J6
+     - The budget's hold minimum is stated at FF and the view error
+       measured for setup at SS; at SS the same rule would ask 103.7 ps.
+     - moderate
+     - Partly covered: flat timing checks setup and hold at SS and FF in
+       every mode (boundary hold +55.6 ps at SS). The budget lines at the
+       other corner are not derived in this release.
+     - flat timing at SS and FF in func, mbist and shift
+   * - J7
+     - The top route is measured only on partition-launched paths, so
+       top-launched boundary paths (reset, MBIST command, weight data) have
+       no top share and no budget line.
+     - moderate
+     - Not fixed in this release; those paths are held by flat timing and
+       by the partitions' own port budgets.
+     - flat timing (every boundary group)
+   * - J8
+     - The hold minimum leaves out the capture register's hold time and the
+       early data derate, so a path just over it can still fail flat hold.
+     - minor
+     - The screen is a listing, not a bound: flat timing fails on any
+       negative boundary slack, whichever path it is.
+     - flat timing
+   * - J9
+     - The weight-and-sum's budgets count from its registers' mean arrival,
+       about 8 ps before the port-register midpoint to which the top
+       balances, so a zero-slack input uses 158 ps of the 150.
+     - minor
+     - Not fixed; the measured skew and flat timing hold the path. The
+       offset is within the partition's port-register spread reported in
+       the level figures.
+     - level figures (port registers about each level's mean)
+   * - J10
+     - The budget was derived on release 1.1's layouts, while the ECO adds a
+       sink and 27 cells next to the longest top route.
+     - minor
+     - Flat timing and the level figures were run again on the ECO's top,
+       with the same figures.
+     - ``make own-checks-eco`` on the release build

@@ -482,16 +482,23 @@ well as both outputs: ``mbist_done`` and ``mbist_fail`` are still seen with
 the last run's values at edge s + 1 and are low from edge s + 2. The rerun is
 a full run, so ``mbist_done`` is seen high again from edge s + 1939.
 
+Done falling is the only sign that a start was taken. A test controller
+that raises start after a run must therefore see ``mbist_done`` low before it
+waits for done again, since done stays high with the old result when a
+start is ignored (for example one that was already high at the edge before).
+
 The tiles keep their fail bits until a reset, so ``mbist_fail`` at the end of
 a rerun reports any fault that a run has found since the reset, not only in
 this run. After a failing run, every rerun reports a fault, and a result for
 one run alone needs a reset ahead of it. A reset during a rerun stops it like
-any run, and both outputs are low from the third edge after ``rst_n`` falls.
-A start at either of the two edges after ``rst_n`` falls is still taken in,
-like any transfer there, so after a finished run it starts a rerun that the
-reset then stops, and done and fail can already be low from the second edge.
+any run. If ``rst_n`` is first low at edge r, both outputs are low from edge
+r + 3. A start at edge r or r + 1 is still taken in, like any transfer
+there, so after a finished run it starts a rerun that the reset then stops,
+and after a start at r done and fail are already low from edge r + 2.
 A start held high through a reset starts a first run at the first accepting
-edge, because a first run needs no rising start.
+edge, because a first run needs no rising start. A test controller that
+wants the beamformer after a reset must therefore hold ``mbist_start`` low
+before ``rst_n`` rises.
 
 Note that a rerun accepted at exactly t + 1938 leaves ``mbist_done`` high for
 a single edge (t + 1939, which is s + 1). A controller that samples done

@@ -443,7 +443,9 @@ sequencer (background, element, address, step and drain count) and both
 results, and runs the full test again, so the rerun's ``mbist_done`` also
 comes 1,939 edges after its start. A start that is held high across the end
 of a run does not restart it, because the controller keeps the start
-request of the edge before in one more register. The tiles' fail bits are
+request of the edge before in one more register. Both start registers run
+on the ungated clock, so the controller's clock gate, closed while it is
+done, cannot hide a rising start. The tiles' fail bits are
 not cleared, so after a failing run every rerun reports a fault until a
 reset. The interface specification gives the exact edges.
 
