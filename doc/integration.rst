@@ -189,7 +189,9 @@ be low for at least one edge and then high, at the edge at which done is
 seen or later. Done and fail are low from the second edge after the start,
 and the rerun's done comes 1,939 edges after it. ``mbist_fail`` stays high
 after a failing run until a reset, so the result of one run alone needs a
-reset before it. The scan chains invert
+reset before it. A start that is held high through a reset starts a
+first run, so ``mbist_start`` must be low before ``rst_n`` rises when the
+beamformer is to be used. The scan chains invert
 on some stages, because the scan cell has only an inverted output. Patterns
 must be generated from the final netlist.
 
