@@ -125,7 +125,9 @@ Known weaknesses:
   phase broadcast, fail return, MBIST command and configuration stages).
   They are listed with their figures by the level figures, all with positive
   flat hold slack (worst +8.9 ps), and none is padded in this release
-  (review row H5).
+  (review rows H5 and J5). The budget's lines are derived for setup at SS and
+  hold at FF only, and the top route is measured only on paths that a
+  partition launches; flat timing holds the rest (rows J6 and J7).
 - The reserve's view error (58.1 ps at SS, views optimistic) grows with the
   transition at a partition's first cell; its cause is inferred, not proved
   (`runs/checks_level_figures.rst`). The net into `u_tile0/cfg_wr` reaches a
