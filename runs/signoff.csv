@@ -15,18 +15,18 @@ dbf_tile,timed_endpoints,14664
 dbf_tile,wire_length_um,76196.3
 dbf_top,bench_beam_interval_cycles,8
 dbf_top,bench_latency_cycles,25
-dbf_top,cell_area_um2,772.58
+dbf_top,cell_area_um2,781.867
 dbf_top,core_area_um2,43152.5
 dbf_top,die_area_um2,43346.9
 dbf_top,excepted_endpoints,136
 dbf_top,exceptions,4
-dbf_top,hold_slack_ns,0.004541
+dbf_top,hold_slack_ns,0.0137
 dbf_top,period_ns,0.889
-dbf_top,power_mw,143.006
-dbf_top,setup_slack_ns,0.052631
+dbf_top,power_mw,143.288
+dbf_top,setup_slack_ns,0.042821
 dbf_top,synth_cells,3651
 dbf_top,timed_endpoints,8673
-dbf_top,wire_length_um,60372.8
+dbf_top,wire_length_um,60317.1
 dbf_top_eco,bench_beam_interval_cycles,8
 dbf_top_eco,bench_latency_cycles,25
 dbf_top_eco,cell_area_um2,784.666
