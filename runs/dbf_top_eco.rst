@@ -108,3 +108,30 @@ cells in the west region, the 27 new cells and the wires of their nets.
 What was not run here: the whole configuration in one run (the release
 build makes it), and the own checks on the ECO's top, which are recorded
 with the release build.
+
+Release build
+-------------
+
+The clean ``make -j2 signoff SIGNOFF_ARGS=--record`` in a fresh clone at
+commit e72a975, beside the locked limits, rebuilt every level in 102 minutes.
+The ECO's stage gave the same database as the development build (the same
+DEF, byte for byte), and every verdict passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dbf_wsum: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dbf_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS dbf_top_eco: 31 passed; not applicable: antenna, rebuilt, record
+   SCAN SHIFT PASS (275 s)
+   FLAT TIMING PASS (307 s)
+   LEVEL FIGURES PASS (0 figures failed, 0 problems, 119 listed misses, 146 s)
+   RESET XCHECK PASS
+   check_floorplan: 0 failed
+   MBIST GATE PASS (128 s)
+   proofs: PASS
+   own-checks-eco: PASS
+
+The record check reads "not applicable" because the run wrote
+``runs/signoff.csv`` rather than comparing with it. ``make handoff`` then
+collected all 36 views in 2.5 minutes, with the ECO's top as ``dbf_top``.
