@@ -12,13 +12,17 @@ write-mask pass on all 16 macros) and 34 scan chains are part of the design.
 
 ![Assembled top: four tiles along the south edge with their history macros (pin edge in red), the weight-and-sum between the west and east top regions, the top's own cells as marks, and the top's clock distribution in purple (trunk round the weight-and-sum's west end to the centre of the row channel, equal arms to the tiles, and the weight-and-sum's arm of the same length through the north channel and the east region)](runs/dbf_top_overview.png)
 
-Release 1.1 is commit bdde59f and is the released design: from a clean
-clone at that commit, `make signoff` gave SIGNOFF PASS at all three levels
-and every own check passed. The job in progress, release 1.2, has added the
-changes below. On the development build, the ECO's configuration gives
-SIGNOFF PASS (run E1) and `make own-checks-eco` passes; the clean release
-run of `make signoff` at e72a975 has not finished, so release 1.2 is not
-declared yet.
+Release 1.2 is commit e72a975. From a clean clone at that commit, `make
+signoff` gave SIGNOFF PASS at every level: the element tile, the
+weight-and-sum, release 1.1's assembled top, and the top with its functional
+ECO (`signoff/dbf_top_eco.toml`), in every mode at SS, TT and FF, with the
+partitions' GDS merged into the top's, the ECO's frozen checks against the
+released top and the locked limits compared. Every own check passes on the
+ECO's top: scan shift, flat timing, the level figures with the boundary
+budget and skew, the reset simulation, the floorplan check, the gate-level
+self-test with its reruns and the mutant proofs. The design is signed off,
+and the ECO's top is the one that `make handoff` collects. Later commits
+change records and documents only.
 
 Release 1.2 adds one function and changes no layout but the top's west
 region. A rising `mbist_start` after a self-test run now starts another run
@@ -34,10 +38,9 @@ closed the boundary skew; release 1.0 (af16485) missed it.
 
 ## Targets and results
 
-The figures of release 1.1's levels are from one clean `make signoff` in a
-fresh clone at commit bdde59f on 26 December 2026 (85 minutes), and those of
-the ECO's top (rows that name E1 or the rerun) from the development build at
-commit e72a975; each names the run record that explains it; the runs are in `runs/README.rst`. Timing is sign-off's:
+Every figure is from one clean `make signoff`, run with `make -j2 signoff
+SIGNOFF_ARGS=--record` in a fresh clone at commit e72a975 on 26 December
+2026 (102 minutes), and each names the run record that explains it; the runs are in `runs/README.rst`. Timing is sign-off's:
 extracted parasitics, 5% OCV, the specification's uncertainty, setup at SS
 and hold at FF. The tile's figures are run T11, the weight-and-sum's W13,
 release 1.1's top P12 and the ECO's top E1, which the clean build
@@ -106,8 +109,9 @@ Closed:
   paths 40 ps of setup and hold at both corners.
 - The top's clock distribution, balanced by structure and trimmed on the
   routed top, with the boundary skew within 30 ps at both corners.
-- Whole sign-off runs that pass at all three levels, recorded in
-  `runs/signoff.csv`, and the hand-off views (`make handoff`).
+- Whole sign-off runs that pass at all three levels and in the ECO's
+  configuration, recorded in `runs/signoff.csv` from the release build, and
+  the hand-off views (`make handoff`).
 - The project's own checks on the ECO's top (`make own-checks-eco`): scan
   shift through all 34 chains, flat timing, the level figures, the
   gate-level self-test of all levels linked with the rerun cases, the reset
@@ -203,8 +207,8 @@ that sign-off judged. The top is the ECO's (`HANDOFF_TOP=dbf_top` gives
 release 1.1's). For each level it gives GDS, LEF, the final netlist,
 Liberty timing models and sign-off SPEF at SS, TT and FF, and SDC for func,
 mbist and shift. The Liberty models carry timing only; OpenSTA's
-`write_timing_model` writes no power. On the clean build of release 1.1
-(bdde59f) it wrote all 36 files in 2.3 minutes, with release 1.1's top.
+`write_timing_model` writes no power. On the clean build at e72a975 it
+wrote all 36 files in 2.5 minutes, with the ECO's top.
 
 Other targets: `make model`, `make cases`, `make proofs`, `make mbist-gate`,
 `make flat-timing`, `make level-figures`, `make floorplan-note` and `make
