@@ -81,3 +81,25 @@ fails = "bench:run/test=mbist_rerun,memory_fault=1,memory_fault_edge=9461,memory
 [[fault]]
 patch = "tests/faults/mbist_rerun_level_start.patch"
 fails = "bench:run/test=mbist_rerun,memory_fault=1,memory_fault_edge=9461,memory_fault_end=11440,cases=cases"
+
+# the project's faults of release 1.1, on the patched copy: the mbist run must
+# catch a stuck bit at the last word read and a write-mask pin stuck either way
+[[fault]]
+patch = "tests/faults/eco_mbist_stuck_bit.patch"
+fails = "bench:run/test=mbist,cases=cases"
+
+[[fault]]
+patch = "tests/faults/eco_mbist_mask_stuck_enabled.patch"
+fails = "bench:run/test=mbist,cases=cases"
+
+[[fault]]
+patch = "tests/faults/eco_mbist_mask_stuck_disabled.patch"
+fails = "bench:run/test=mbist,cases=cases"
+
+# the four-state reset simulation of the patched RTL must see a control
+# register left without reset
+[[fault]]
+name = "lost_reset"
+patch = "tests/faults/eco_reset_lost.patch"
+command = "make reset-xcheck RESET_XCHECK_DESIGN=designs/dbf_top_eco.json RESET_XCHECK_MODEL=build/eco/src/tb/fakeregfile_64x64.sv RESET_XCHECK_RERUN=1"
+says = "RESET XCHECK FAIL"
