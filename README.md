@@ -21,8 +21,10 @@ released top and the locked limits compared. Every own check passes on the
 ECO's top: scan shift, flat timing, the level figures with the boundary
 budget and skew, the reset simulation, the floorplan check, the gate-level
 self-test with its reruns and the mutant proofs. The design is signed off,
-and the ECO's top is the one that `make handoff` collects. Later commits
-change records and documents only.
+and the ECO's top is the one that `make handoff` collects. Since then the
+ECO's configuration has added release 1.1's four project faults on the
+patched copy (commit 278bc10, all caught in a run of the faults check); the
+other later commits change records and documents only.
 
 Release 1.2 adds one function and changes no layout but the top's west
 region. A rising `mbist_start` after a self-test run now starts another run
