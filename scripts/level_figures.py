@@ -216,6 +216,20 @@ def top_route(check):
     return pins[first]["arrival"] - pins[last]["arrival"], pins[last]["pin"], pins[first]["pin"]
 
 
+# The top's part of a path that a top register launches into a partition: from
+# the register's clock pin, through its clock to output and the route, to the
+# input of the partition's first cell
+def top_part(check):
+    capture = level_of(check["endpoint"])
+    launch_clock = check["source_clock_path"][-1] if check["source_clock_path"] else None
+    if launch_clock is None or launch_clock["instance"] != check["startpoint"].rpartition("/")[0]:
+        return None
+    entered = [pin for pin in check["source_path"] if pin["instance"].startswith(capture + "/")]
+    if not entered:
+        return None
+    return entered[0]["arrival"] - launch_clock["arrival"], launch_clock["pin"], entered[0]["pin"]
+
+
 def worst_by_key(reports, name, problems):
     worst = {}
     for check in reports:
@@ -295,36 +309,109 @@ def boundary_budget(report, flat, on_views, unshared):
                   f"at most {BOUNDARY_PATH:.0f} - 2 x {PARTITION_SIDE:.0f} - {reserve:.1f} = {top_budget:.1f} ps",
                   route <= top_budget)
 
+    # Top-launched paths into a partition, late at SS: the top keeps everything
+    # but the capturing partition's side and the reserve
+    parts = []
+    for check in flat["SS"]["max"]:
+        if level_of(check["startpoint"]) != "top" or level_of(check["endpoint"]) == "top":
+            continue
+        part = top_part(check)
+        if part is None:
+            problems.append(f"flat SS: no launching clock pin or partition pin on the path from {check['startpoint']} "
+                            f"to {check['endpoint']}")
+        else:
+            parts.append(part)
+    if not parts:
+        problems.append("flat SS: no boundary path launched in the top")
+    else:
+        part, part_from, part_to = max(parts)
+        report.measure("longest top part of a boundary path launched in the top, SS",
+                       f"{part:.1f} ps from {part_from} to {part_to}, over {len(parts)} paths launched in the top")
+        top_share = BOUNDARY_PATH - PARTITION_SIDE - reserve
+        report.figure("longest top part of a boundary path launched in the top, SS", f"{part:.1f} ps",
+                      f"at most {BOUNDARY_PATH:.0f} - {PARTITION_SIDE:.0f} - {reserve:.1f} = {top_share:.1f} ps",
+                      part <= top_share)
+
     # Hold side, early at FF
     minimum = BOUNDARY_SKEW + DERATE * unshared["FF"] + HOLD_UNCERTAINTY
     report.budget("boundary hold minimum, FF",
                   f"{minimum:.1f} ps of data delay ({BOUNDARY_SKEW:.0f} ps skew limit, {DERATE * unshared['FF']:.1f} ps "
                   f"OCV on {unshared['FF']:.1f} ps of unshared clock path, {HOLD_UNCERTAINTY:.0f} ps hold uncertainty)")
+    if not hold_screen(report, flat, "FF", minimum, problems):
+        return problems + ["flat FF: no boundary hold path"]
+
+    # The same lines at the other corner: the hold minimum early at SS, the
+    # reserve and the top route late at FF
+    minimum = BOUNDARY_SKEW + DERATE * unshared["SS"] + HOLD_UNCERTAINTY
+    report.budget("boundary hold minimum, SS",
+                  f"{minimum:.1f} ps of data delay ({BOUNDARY_SKEW:.0f} ps skew limit, {DERATE * unshared['SS']:.1f} ps "
+                  f"OCV on {unshared['SS']:.1f} ps of unshared clock path, {HOLD_UNCERTAINTY:.0f} ps hold uncertainty)")
+    if not hold_screen(report, flat, "SS", minimum, problems):
+        problems.append("flat SS: no boundary hold path")
+    differences = view_error(flat["FF"], on_views["FF"], "FF", "max", problems)
+    if differences:
+        (lowest, lowest_key), (highest, highest_key) = differences[0], differences[-1]
+        error = max(0.0, highest)
+        report.measure("view error on the boundary paths, setup FF",
+                       f"views {highest:+.1f} ps ({describe(highest_key)}) to {lowest:+.1f} ps ({describe(lowest_key)}) "
+                       f"against flat slack over {len(differences)} paths")
+        error_source = "view error at FF"
+    else:
+        error = errors["SS"]
+        error_source = "view error at SS, since the views gave none at FF"
+        print("level_figures: the view error for setup at FF was not measured, so the reserve at FF takes the one at SS")
+    routes = []
+    for check in flat["FF"]["max"]:
+        if level_of(check["startpoint"]) == "top":
+            continue
+        route = top_route(check)
+        if route is None:
+            problems.append(f"flat FF: no partition pins found on the path from {check['startpoint']} to {check['endpoint']}")
+        else:
+            routes.append(route)
+    if not routes:
+        return problems + ["flat FF: no boundary path launched in a partition"]
+    route, route_from, route_to = max(routes)
+    report.measure("longest top route on a boundary path, FF",
+                   f"{route:.1f} ps from {route_from} to {route_to}, over {len(routes)} paths launched in a partition")
+    reserve_fast = BOUNDARY_SKEW + DERATE * unshared["FF"] + error
+    report.budget("boundary reserve, FF",
+                  f"{reserve_fast:.1f} ps ({BOUNDARY_SKEW:.0f} ps skew limit, {DERATE * unshared['FF']:.1f} ps OCV on "
+                  f"{unshared['FF']:.1f} ps of unshared clock path, {error:.1f} ps {error_source})")
+    top_budget = BOUNDARY_PATH - 2 * PARTITION_SIDE - reserve_fast
+    report.figure("longest top route on a boundary path, FF", f"{route:.1f} ps",
+                  f"at most {BOUNDARY_PATH:.0f} - 2 x {PARTITION_SIDE:.0f} - {reserve_fast:.1f} = {top_budget:.1f} ps",
+                  route <= top_budget)
+    return problems
+
+
+# Data delay of every boundary hold path at one corner, from the launching clock
+# pin to the capturing data pin, with the paths under the minimum listed
+def hold_screen(report, flat, corner, minimum, problems):
     delays = []
-    for check in flat["FF"]["min"]:
+    for check in flat[corner]["min"]:
         launch_clock = check["source_clock_path"][-1] if check["source_clock_path"] else None
         if launch_clock is None or launch_clock["instance"] != check["startpoint"].rpartition("/")[0]:
-            problems.append(f"flat FF: no launching clock pin on the path from {check['startpoint']}")
+            problems.append(f"flat {corner}: no launching clock pin on the path from {check['startpoint']}")
             continue
         delays.append((check["data_arrival_time"] - launch_clock["arrival"], check["startpoint"], check["endpoint"],
                        check["slack"]))
     if not delays:
-        return problems + ["flat FF: no boundary hold path"]
+        return False
     delays.sort()
-    report.measure("shortest boundary data delay, FF",
+    report.measure(f"shortest boundary data delay, {corner}",
                    f"{delays[0][0]:.1f} ps from {delays[0][1]} to {delays[0][2]}, over {len(delays)} paths")
     under = [delay for delay in delays if delay[0] < minimum]
     for delay, start, end, slack in under:
-        report.miss("boundary data delay under the hold minimum, FF",
+        report.miss(f"boundary data delay under the hold minimum, {corner}",
                     f"{delay:.1f} ps from {start} to {end}, flat hold slack {slack:+.1f} ps, minimum {minimum:.1f} ps")
+    name = f"flat hold slack of the boundary paths under the hold minimum, {corner}"
     if under:
         worst = min(slack for *_, slack in under)
-        report.figure("flat hold slack of the boundary paths under the hold minimum, FF",
-                      f"{len(under)} of {len(delays)} paths, worst {worst:+.1f} ps", "at least 0 ps", worst >= 0)
+        report.figure(name, f"{len(under)} of {len(delays)} paths, worst {worst:+.1f} ps", "at least 0 ps", worst >= 0)
     else:
-        report.figure("flat hold slack of the boundary paths under the hold minimum, FF",
-                      f"none of {len(delays)} paths under {minimum:.1f} ps", "at least 0 ps", True)
-    return problems
+        report.figure(name, f"none of {len(delays)} paths under {minimum:.1f} ps", "at least 0 ps", True)
+    return True
 
 
 def main():
