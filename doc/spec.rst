@@ -687,6 +687,12 @@ partitions' short port wires. The longest is 114.6 ps at SS, from tile 0's
 ``bist_fail`` output to the top's fail return register, well within the
 410.2 ps.
 
+On a path that a top register launches into a partition, only the capturing
+partition's 150 ps and the reserve lie outside the top, so the top's part
+(from the register's clock pin, through its clock to output and the route, to
+the partition's first cell) may take 864 - 150 - 153.8 = 560.2 ps. The longest is
+308.0 ps at SS, from the reset stage ``reset_partition_n`` into tile 1.
+
 The hold side asks a minimum data delay at FF (from the launching clock pin
 to the capturing data pin) of every boundary path. It covers the skew limit,
 OCV on the longest unshared clock path at FF (793.9 ps, from a lane output
@@ -696,6 +702,14 @@ register of tile 0 to the weight-and-sum) and the hold uncertainty, which gives
 listed by the level figures with its figure and flat hold slack, and they
 would be padded in a later ECO round. The check fails only where a listed
 path has negative flat hold slack. The worst is +8.9 ps, on a ``beam_`` path.
+
+The level figures derive the hold minimum and the reserve at the other corner
+as well. At SS the
+hold minimum is 30 + 65.7 + 8 = 103.7 ps, and 15 ``beam_`` paths lie under it,
+down to 97.4 ps, all with at least +55.6 ps of flat hold slack. At FF the
+reserve is 30 + 39.7 + 36.4 = 106.1 ps, with the views' setup error measured
+at FF (36.4 ps, on tile 1's ``rst_n``), which leaves 457.9 ps for the top route
+against the 85.3 ps measured.
 
 The views are written from the routed partitions without a driving cell on
 the clock port, which alone would add 25 ps to every arc, with the transition

@@ -275,3 +275,74 @@ does not exist yet::
 The view comparison runs in mode ``func`` only, where the views serve every
 mode. The top route is measured between cells, so it includes the short port
 wires inside both partitions and errs long.
+
+Release 1.2, both corners and top-launched paths
+------------------------------------------------
+
+The budget lines above left two gaps (design review, rows J6 and J7). The top
+route was measured only on paths that a partition launches, so the 273
+boundary paths from the top's registers into a partition had no top share,
+and the hold minimum and the reserve were derived at one corner each. The
+level figures now add three lines from the same flat and view sessions. The
+top part of a top-launched path runs from the top register's clock pin,
+through its clock to output and the route, to the partition's first cell, and
+it is held to 864 - 150 - reserve, since only the capturing partition's side
+and the reserve lie beyond it. The hold minimum is also taken at SS, with the
+paths under it listed and a failure only on negative flat hold slack at SS.
+The reserve is also taken at FF, with the views' setup error measured at FF
+from the FF view session (the script falls back to the SS error, with a line
+saying so, if that session gives no setup paths), and the top route at FF is
+held to what it leaves.
+
+The run on the ECO's top (``make level-figures
+CHECKS_ODB_dbf_top=build/flow/dbf_top_eco/6_final.odb
+CHECKS_SIGNOFF_dbf_top=build/signoff/dbf_top_eco
+CHECKS_BUILD=build/checks/budget_j``, scripts at commit 241c016) read the
+tile (772c0fbd...) and the weight-and-sum (02940004...) as before and the
+ECO's top ``6_final.odb`` (60b94ddc...) with its sign-off run. Every earlier
+line read exactly as in the ECO's own checks, and the new ones were::
+
+  MEASURED longest top part of a boundary path launched in the top, SS: 308.0 ps from reset_partition_n$_DFF_P_/CLK to u_tile1/hold2104/A, over 273 paths launched in the top
+  PASS longest top part of a boundary path launched in the top, SS: 308.0 ps, target at most 864 - 150 - 153.8 = 560.2 ps
+  BUDGET boundary hold minimum, SS: 103.7 ps of data delay (30 ps skew limit, 65.7 ps OCV on 1314.8 ps of unshared clock path, 8 ps hold uncertainty)
+  MEASURED shortest boundary data delay, SS: 97.4 ps from u_wsum/u_accumulate.beam_q[19]$_SDFFCE_PN1P_/QN to m_beam_tdata[43]$_DFF_P_/D, over 506 paths
+  LISTED MISS boundary data delay under the hold minimum, SS: 97.4 ps from u_wsum/u_accumulate.beam_q[19]$_SDFFCE_PN1P_/QN to m_beam_tdata[43]$_DFF_P_/D, flat hold slack +55.6 ps, minimum 103.7 ps
+  (14 more listed misses at SS)
+  PASS flat hold slack of the boundary paths under the hold minimum, SS: 15 of 506 paths, worst +55.6 ps, target at least 0 ps
+  MEASURED view error on the boundary paths, setup FF: views +36.4 ps (top to u_tile1/rst_n) to -5.6 ps (u_wsum to m_beam_tdata[37]$_DFF_P_/D) against flat slack over 506 paths
+  MEASURED longest top route on a boundary path, FF: 85.3 ps from u_tile0/output1601/Y to g_channel[0].u_fail_return.stage[0]$_SDFF_PN0_/D, over 233 paths launched in a partition
+  BUDGET boundary reserve, FF: 106.1 ps (30 ps skew limit, 39.7 ps OCV on 793.9 ps of unshared clock path, 36.4 ps view error at FF)
+  PASS longest top route on a boundary path, FF: 85.3 ps, target at most 864 - 2 x 150 - 106.1 = 457.9 ps
+  LEVEL FIGURES PASS (0 figures failed, 0 problems, 134 listed misses, 141 s)
+
+The 15 paths under the SS minimum are all ``beam_`` paths into the top's
+``m_beam`` registers (97.4 to 103.3 ps), a subset of the 24 listed at FF. The
+longest top part of a top-launched path is the reset into tile 1, whose first
+cell is a hold buffer. The count of listed misses in the summary rises from
+119 to 134 by the SS lines.
+
+=========================================  ============  ===================
+Figure                                     Before        After
+=========================================  ============  ===================
+top part, top-launched paths, SS           not measured  308.0 ps of 560.2
+hold minimum, SS                           not derived   103.7 ps, 15 listed
+flat hold slack under the minimum, SS      not judged    +55.6 ps
+view error, setup FF                       not measured  36.4 ps
+reserve, FF                                not derived   106.1 ps
+top route, FF                              not judged    85.3 ps of 457.9
+=========================================  ============  ===================
+
+The same command with ``--damage-top-parasitics`` (top's net resistances 40
+times larger, ``build/checks/budget_j_damaged``) fails every new line::
+
+  FAIL longest top part of a boundary path launched in the top, SS: 4501.0 ps, target at most 864 - 150 - 1077.0 = -363.0 ps
+  FAIL flat hold slack of the boundary paths under the hold minimum, SS: 473 of 506 paths, worst -1217.0 ps, target at least 0 ps
+  BUDGET boundary reserve, FF: 870.9 ps (30 ps skew limit, 240.9 ps OCV on 4818.9 ps of unshared clock path, 600.0 ps view error at FF)
+  FAIL longest top route on a boundary path, FF: 1905.0 ps, target at most 864 - 2 x 150 - 870.9 = -306.9 ps
+  LEVEL FIGURES FAIL (7 figures failed, 0 problems, 954 listed misses, 176 s)
+
+The other four failures are the ones of the earlier damaged run (the skew at
+both corners, the SS top route and the FF hold screen). The fallback to the
+SS view error was not exercised, since the FF view session gave every setup
+path. The top part of top-launched paths is judged at SS only, and the view
+comparison still runs in mode ``func`` only.
