@@ -704,12 +704,11 @@ would be padded in a later ECO round. The check fails only where a listed
 path has negative flat hold slack. The worst is +8.9 ps, on a ``beam_`` path.
 
 The level figures derive the hold minimum and the reserve at the other corner
-as well. At SS the
-hold minimum is 30 + 65.7 + 8 = 103.7 ps, and 15 ``beam_`` paths lie under it,
-down to 97.4 ps, all with at least +55.6 ps of flat hold slack. At FF the
-reserve is 30 + 39.7 + 36.4 = 106.1 ps, with the views' setup error measured
-at FF (36.4 ps, on tile 1's ``rst_n``), which leaves 457.9 ps for the top route
-against the 85.3 ps measured.
+as well. At SS the hold minimum is 30 + 65.7 + 8 = 103.7 ps, and 15 ``beam_``
+paths lie under it, down to 97.4 ps, all with at least +55.6 ps of flat hold
+slack. At FF the reserve is 30 + 39.7 + 36.4 = 106.1 ps, with the views' setup
+error measured at FF (36.4 ps, on tile 1's ``rst_n``), which leaves 457.9 ps
+for the top route against the 85.3 ps measured.
 
 The views are written from the routed partitions without a driving cell on
 the clock port, which alone would add 25 ps to every arc, with the transition
