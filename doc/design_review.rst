@@ -611,18 +611,23 @@ figures of the budget were recomputed and agree.
      - The budget's hold minimum is stated at FF and the view error
        measured for setup at SS; at SS the same rule would ask 103.7 ps.
      - moderate
-     - Partly covered: flat timing checks setup and hold at SS and FF in
-       every mode (boundary hold +55.6 ps at SS). The budget lines at the
-       other corner are not derived in this release.
-     - flat timing at SS and FF in func, mbist and shift
+     - The level figures derive the other corner too: a hold minimum at SS
+       of 103.7 ps (15 ``beam_`` paths under it, listed, worst flat hold
+       +55.6 ps), and at FF a reserve of 106.1 ps with the view error for
+       setup at FF (36.4 ps) and the top route checked against it (85.3 ps
+       against 457.9 ps). Flat timing checks every mode at both corners.
+     - level figures on the ECO's top, and flat timing at SS and FF in
+       func, mbist and shift
    * - J7
      - The top route is measured only on partition-launched paths, so
        top-launched boundary paths (reset, MBIST command, weight data) have
        no top share and no budget line.
      - moderate
-     - Not fixed in this release; those paths are held by flat timing and
-       by the partitions' own port budgets.
-     - flat timing (every boundary group)
+     - The level figures measure the top's part of top-launched paths, from
+       the top register's clock pin to the partition's first cell, against
+       864 - 150 - 153.8 = 560.2 ps at SS: 308.0 ps, on the reset into
+       tile 1. It is judged at SS only.
+     - level figures on the ECO's top
    * - J8
      - The hold minimum leaves out the capture register's hold time and the
        early data derate, so a path just over it can still fail flat hold.

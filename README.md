@@ -23,8 +23,10 @@ budget and skew, the reset simulation, the floorplan check, the gate-level
 self-test with its reruns and the mutant proofs. The design is signed off,
 and the ECO's top is the one that `make handoff` collects. Since then the
 ECO's configuration has added release 1.1's four project faults on the
-patched copy (commit 278bc10, all caught in a run of the faults check); the
-other later commits change records and documents only.
+patched copy (commit 278bc10, all caught in a run of the faults check), and
+the level figures judge the budget at both corners and on top-launched paths
+(241c016, passing on the ECO's top); a clean run at 1cb9a50 is in progress.
+The other later commits change records and documents only.
 
 Release 1.2 adds one function and changes no layout but the top's west
 region. A rising `mbist_start` after a self-test run now starts another run
@@ -131,9 +133,9 @@ Known weaknesses:
   phase broadcast, fail return, MBIST command and configuration stages).
   They are listed with their figures by the level figures, all with positive
   flat hold slack (worst +8.9 ps), and none is padded in this release
-  (review rows H5 and J5). The budget's lines are derived for setup at SS and
-  hold at FF only, and the top route is measured only on paths that a
-  partition launches; flat timing holds the rest (rows J6 and J7).
+  (review rows H5 and J5); at SS 15 `beam_` paths lie under the SS minimum
+  of 103.7 ps, with +55.6 ps of flat hold. The top's part of top-launched
+  paths is judged at SS only (row J7).
 - The reserve's view error (58.1 ps at SS, views optimistic) grows with the
   transition at a partition's first cell; its cause is inferred, not proved
   (`runs/checks_level_figures.rst`). The net into `u_tile0/cfg_wr` reaches a
