@@ -112,26 +112,31 @@ with the release build.
 Release build
 -------------
 
-The clean ``make -j2 signoff SIGNOFF_ARGS=--record`` in a fresh clone at
-commit e72a975, beside the locked limits, rebuilt every level in 102 minutes.
-The ECO's stage gave the same database as the development build (the same
-DEF, byte for byte), and every verdict passed:
+A first clean ``make -j2 signoff SIGNOFF_ARGS=--record`` at commit e72a975
+passed at every level in 102 minutes. The ECO's configuration then got
+release 1.1's four project faults on the patched copy and the level figures
+two more budget lines, so the release run was made again in a fresh clone
+at commit 1cb9a50, beside the locked limits, in 106 minutes. Both gave the
+same databases as the development build (the same DEFs, byte for byte), and
+every verdict passed:
 
 .. code-block:: text
 
    SIGNOFF PASS dbf_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS dbf_wsum: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS dbf_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   PASS  faults       6 of 6 items passed, 60 s
    SIGNOFF PASS dbf_top_eco: 31 passed; not applicable: antenna, rebuilt, record
-   SCAN SHIFT PASS (275 s)
-   FLAT TIMING PASS (307 s)
-   LEVEL FIGURES PASS (0 figures failed, 0 problems, 119 listed misses, 146 s)
+   SCAN SHIFT PASS (293 s)
+   FLAT TIMING PASS (268 s)
+   LEVEL FIGURES PASS (0 figures failed, 0 problems, 134 listed misses, 130 s)
    RESET XCHECK PASS
    check_floorplan: 0 failed
-   MBIST GATE PASS (128 s)
+   MBIST GATE PASS (112 s)
    proofs: PASS
    own-checks-eco: PASS
 
 The record check reads "not applicable" because the run wrote
-``runs/signoff.csv`` rather than comparing with it. ``make handoff`` then
-collected all 36 views in 2.5 minutes, with the ECO's top as ``dbf_top``.
+``runs/signoff.csv`` rather than comparing with it; the file it wrote equals
+the committed one. ``make handoff`` then collected all 36 views in 2.4
+minutes, with the ECO's top as ``dbf_top``.

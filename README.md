@@ -12,7 +12,7 @@ write-mask pass on all 16 macros) and 34 scan chains are part of the design.
 
 ![Assembled top: four tiles along the south edge with their history macros (pin edge in red), the weight-and-sum between the west and east top regions, the top's own cells as marks, and the top's clock distribution in purple (trunk round the weight-and-sum's west end to the centre of the row channel, equal arms to the tiles, and the weight-and-sum's arm of the same length through the north channel and the east region)](runs/dbf_top_overview.png)
 
-Release 1.2 is commit e72a975. From a clean clone at that commit, `make
+Release 1.2 is commit 1cb9a50. From a clean clone at that commit, `make
 signoff` gave SIGNOFF PASS at every level: the element tile, the
 weight-and-sum, release 1.1's assembled top, and the top with its functional
 ECO (`signoff/dbf_top_eco.toml`), in every mode at SS, TT and FF, with the
@@ -21,12 +21,8 @@ released top and the locked limits compared. Every own check passes on the
 ECO's top: scan shift, flat timing, the level figures with the boundary
 budget and skew, the reset simulation, the floorplan check, the gate-level
 self-test with its reruns and the mutant proofs. The design is signed off,
-and the ECO's top is the one that `make handoff` collects. Since then the
-ECO's configuration has added release 1.1's four project faults on the
-patched copy (commit 278bc10, all caught in a run of the faults check), and
-the level figures judge the budget at both corners and on top-launched paths
-(241c016, passing on the ECO's top); a clean run at 1cb9a50 is in progress.
-The other later commits change records and documents only.
+and the ECO's top is the one that `make handoff` collects. Later commits
+change records and documents only.
 
 Release 1.2 adds one function and changes no layout but the top's west
 region. A rising `mbist_start` after a self-test run now starts another run
@@ -43,8 +39,8 @@ closed the boundary skew; release 1.0 (af16485) missed it.
 ## Targets and results
 
 Every figure is from one clean `make signoff`, run with `make -j2 signoff
-SIGNOFF_ARGS=--record` in a fresh clone at commit e72a975 on 26 December
-2026 (102 minutes), and each names the run record that explains it; the runs are in `runs/README.rst`. Timing is sign-off's:
+SIGNOFF_ARGS=--record` in a fresh clone at commit 1cb9a50 on 26 December
+2026 (106 minutes), and each names the run record that explains it; the runs are in `runs/README.rst`. Timing is sign-off's:
 extracted parasitics, 5% OCV, the specification's uncertainty, setup at SS
 and hold at FF. The tile's figures are run T11, the weight-and-sum's W13,
 release 1.1's top P12 and the ECO's top E1, which the clean build
@@ -58,7 +54,7 @@ reproduced. The own checks ran on the ECO's top.
 | Top with the ECO, whole sign-off | SIGNOFF PASS, frozen to the released top | PASS: setup +43.8 ps, hold +14.1 ps; 27 cells added, none moved, resized or removed, 55 nets rerouted | E1, runs/dbf_top_eco.rst |
 | Flat timing, every mode and corner | no negative slack | boundary setup +354.7 ps (SS), boundary hold +55.6 ps (SS), +8.9 ps (FF); overall setup +22.0 ps, hold +7.9 ps | runs/checks_flat_timing.rst |
 | Boundary clock skew | at most 30 ps | 20.3 ps at SS, 17.1 ps at FF, flat | runs/clock_distribution.rst |
-| Boundary budget | reserve and top route from the built design | reserve 153.8 ps (30 ps skew, 65.7 ps OCV on 1,314.8 ps of unshared clock path, 58.1 ps view error), top route 410.2 ps against 114.6 ps measured; hold minimum 77.7 ps at FF, 119 paths under it listed, worst flat hold +8.9 ps | runs/checks_level_figures.rst |
+| Boundary budget | reserve and top route from the built design | reserve 153.8 ps (30 ps skew, 65.7 ps OCV on 1,314.8 ps of unshared clock path, 58.1 ps view error), top route 410.2 ps against 114.6 ps measured, top-launched 308.0 ps against 560.2 ps; at FF reserve 106.1 ps, route 85.3 ps against 457.9 ps; hold minimum 77.7 ps at FF (119 paths under it listed, worst flat hold +8.9 ps) and 103.7 ps at SS (15 listed, +55.6 ps) | runs/checks_level_figures.rst |
 | Boundary registers' insertion | | 662 to 691 ps at SS, 401 to 422 ps at FF (720 to 787 and 417 to 480 in release 1.0) | runs/checks_level_figures.rst |
 | Functional macro paths | at least 40 ps setup and hold | setup +265.8 ps, hold +43.9 ps into the macros (FF); read data setup +654.1 ps, hold +54.3 ps (SS) | runs/closure_rebuild.rst |
 | Macro clock lead | at least 45 ps at FF | 62.5 to 69.1 ps at FF, 96.9 to 108.9 ps at SS | runs/checks_level_figures.rst |
@@ -211,8 +207,8 @@ that sign-off judged. The top is the ECO's (`HANDOFF_TOP=dbf_top` gives
 release 1.1's). For each level it gives GDS, LEF, the final netlist,
 Liberty timing models and sign-off SPEF at SS, TT and FF, and SDC for func,
 mbist and shift. The Liberty models carry timing only; OpenSTA's
-`write_timing_model` writes no power. On the clean build at e72a975 it
-wrote all 36 files in 2.5 minutes, with the ECO's top.
+`write_timing_model` writes no power. On the clean build at 1cb9a50 it
+wrote all 36 files in 2.4 minutes, with the ECO's top.
 
 Other targets: `make model`, `make cases`, `make proofs`, `make mbist-gate`,
 `make flat-timing`, `make level-figures`, `make floorplan-note` and `make
