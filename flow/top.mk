@@ -176,15 +176,20 @@ TOP_GDS_EMPTY = fakeregfile_.*
 $(TOP_BUILD)/6_final.gds.sig: FORCE | $(TOP_BUILD)/6_final.def
 	$(call top_signature,$(TOP_BUILD),6_final.gds,$(TOP_BUILD)/6_final.def $(TOP_PARTITION_GDS) flow/top_gds.py,$(TOP_CELL_GDS) $(TOP_GDS_EMPTY))
 
+# GDS of a top database: $(1) its build folder
+define top_gds
+@echo "flow: $(notdir $(1)) gds"
+@cd $(CURDIR) && klayout -zz -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(foreach partition,$(TOP_PARTITIONS),$(CURDIR)/$(ABSTRACT_BUILD)/$(partition).lef)" \
+  -rd def_file=$(1)/6_final.def -rd design=dbf_top -rd cells="$(TOP_CELL_GDS)" \
+  -rd blocks="$(TOP_PARTITION_GDS)" -rd allow_empty='$(TOP_GDS_EMPTY)' -rd out=$(1)/6_final.tmp.gds \
+  -r flow/top_gds.py > $(1)/logs/6_gds.log 2>&1 || { tail -n 30 $(1)/logs/6_gds.log; exit 1; }
+@mv $(1)/6_final.tmp.gds $(1)/6_final.gds
+@grep -h "^gds:" $(1)/logs/6_gds.log || true
+endef
+
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.gds.sig
-	@echo "flow: dbf_top gds"
-	@cd $(CURDIR) && klayout -zz -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(foreach partition,$(TOP_PARTITIONS),$(CURDIR)/$(ABSTRACT_BUILD)/$(partition).lef)" \
-	  -rd def_file=$(TOP_BUILD)/6_final.def -rd design=dbf_top -rd cells="$(TOP_CELL_GDS)" \
-	  -rd blocks="$(TOP_PARTITION_GDS)" -rd allow_empty='$(TOP_GDS_EMPTY)' -rd out=$(TOP_BUILD)/6_final.tmp.gds \
-	  -r flow/top_gds.py > $(TOP_BUILD)/logs/6_gds.log 2>&1 || { tail -n 30 $(TOP_BUILD)/logs/6_gds.log; exit 1; }
-	@mv $(TOP_BUILD)/6_final.tmp.gds $@
-	@grep -h "^gds:" $(TOP_BUILD)/logs/6_gds.log || true
+	$(call top_gds,$(TOP_BUILD))
 
 # Timing in every mode, one session a mode: placed at the slow corner, final
 # at both corners

@@ -48,7 +48,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.sig
 ECO_FINAL = $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v
 
 $(ECO_BUILD)/6_final.sig: FORCE | $(ECO_BUILD)/1_synth.v $(TOP_BUILD)/6_final.odb
-	$(call top_signature,$(ECO_BUILD),6_final,$(TOP_BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v $(TOP_VIEWS) $(TOP_LOAD) flow/eco_top.tcl constraints/dbf_top.sdc,$(eco_env) $(TOP_LATE_CORNERS) $(TOP_TRIM_VT))
+	$(call top_signature,$(ECO_BUILD),6_final,$(TOP_BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v $(TOP_VIEWS) $(TOP_LOAD) flow/eco_top.tcl flow/eco_cells.tcl constraints/dbf_top.sdc,$(eco_env) $(TOP_LATE_CORNERS) $(TOP_TRIM_VT))
 
 $(ECO_FINAL) &: $(ECO_BUILD)/6_final.sig
 	@echo "flow: dbf_top_eco 6_final"
@@ -62,14 +62,7 @@ $(ECO_BUILD)/6_final.gds.sig: FORCE | $(ECO_BUILD)/6_final.def
 	$(call top_signature,$(ECO_BUILD),6_final.gds,$(ECO_BUILD)/6_final.def $(TOP_PARTITION_GDS) flow/top_gds.py,$(TOP_CELL_GDS) $(TOP_GDS_EMPTY))
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.gds.sig
-	@echo "flow: dbf_top_eco gds"
-	@cd $(CURDIR) && klayout -zz -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(foreach partition,$(TOP_PARTITIONS),$(CURDIR)/$(ABSTRACT_BUILD)/$(partition).lef)" \
-	  -rd def_file=$(ECO_BUILD)/6_final.def -rd design=dbf_top -rd cells="$(TOP_CELL_GDS)" \
-	  -rd blocks="$(TOP_PARTITION_GDS)" -rd allow_empty='$(TOP_GDS_EMPTY)' -rd out=$(ECO_BUILD)/6_final.tmp.gds \
-	  -r flow/top_gds.py > $(ECO_BUILD)/logs/6_gds.log 2>&1 || { tail -n 30 $(ECO_BUILD)/logs/6_gds.log; exit 1; }
-	@mv $(ECO_BUILD)/6_final.tmp.gds $@
-	@grep -h "^gds:" $(ECO_BUILD)/logs/6_gds.log || true
+	$(call top_gds,$(ECO_BUILD))
 
 synth-dbf_top_eco: $(ECO_BUILD)/1_synth.v
 final-dbf_top_eco: $(ECO_BUILD)/6_final.odb
