@@ -693,22 +693,19 @@ partition's 150 ps and the reserve lie outside the top, so the top's part
 the partition's first cell) may take 864 - 150 - 153.8 = 560.2 ps. The longest is
 308.0 ps at SS, from the reset stage ``reset_partition_n`` into tile 1.
 
-The hold side asks a minimum data delay at FF (from the launching clock pin
-to the capturing data pin) of every boundary path. It covers the skew limit,
-OCV on the longest unshared clock path at FF (793.9 ps, from a lane output
-register of tile 0 to the weight-and-sum) and the hold uncertainty, which gives
-30 + 39.7 + 8 = 77.7 ps. Of the 506 boundary paths, 119 are shorter, down to
-51.0 ps on the ``beam_`` paths into the top's ``m_beam`` registers. Each is
-listed by the level figures with its figure and flat hold slack, and they
-would be padded in a later ECO round. The check fails only where a listed
-path has negative flat hold slack. The worst is +8.9 ps, on a ``beam_`` path.
+The hold side asks a minimum data delay (from the launching clock pin to the
+capturing data pin) of every boundary path, taken from that path's own clock
+paths. At FF it is the skew limit, 5% of the clock path that the path's two
+ends do not share, and the hold uncertainty. The beam paths from the
+weight-and-sum into the top's ``m_beam`` registers, for example, share 234 ps
+of clock and need about 56 ps, while a tile-to-weight-and-sum path shares only
+the root and needs 30 + 39.7 + 8 = 77.7 ps. The same rule applies at SS. The
+boundary paths are dumped in func, mbist and shift, and the level figures
+judge the union of the three modes, since some paths (``bist_active``) exist
+only in mbist and shift. A path under its own minimum is padded in the top.
 
-The level figures derive the hold minimum and the reserve at the other corner
-as well. At SS the hold minimum is 30 + 65.7 + 8 = 103.7 ps, and 15 ``beam_``
-paths lie under it, down to 97.4 ps, all with at least +55.6 ps of flat hold
-slack. At FF the reserve is 30 + 39.7 + 36.4 = 106.1 ps, with the views' setup
-error measured at FF (36.4 ps, on tile 1's ``rst_n``), which leaves 457.9 ps
-for the top route against the 85.3 ps measured.
+The reserve at FF is measured the same way, with the views' setup error at
+FF.
 
 The views are written from the routed partitions without a driving cell on
 the clock port, which alone would add 25 ps to every arc, with the transition
@@ -733,6 +730,36 @@ every output           714 ps     0
 
 Port budgets count from the mean clock arrival at the registers, so the
 insertion delay of a tree is not part of them.
+
+Partition input edges
+~~~~~~~~~~~~~~~~~~~~~
+
+A partition's timing view gives each input pin one setup and hold value, and
+it was written with the edge that the partition was closed with. Every
+partition input drives a BUFx4 first, which saw 15 to 23 ps at SS. A slower
+edge at the pin slows that first cell, and the view does not see it. In
+release 1.2 long top nets reached the tiles' inputs with 117 to 336 ps at SS
+(``cfg_wr`` of tile 0 above the kit's 320 ps, and the scan inputs of tiles 2
+and 3 higher still), and the views' error rose with that edge.
+
+Every partition input pin, clock pins aside, therefore gets at most 40 ps of
+transition at SS in flat timing with sign-off's parasitics, in func, mbist
+and shift, and never more than the kit's maximum at SS or FF. That is about
+twice the closing edge. In the kit's SS table of BUFx4 at its smallest load
+(2.88 fF) the delay grows by 10.6 ps (fall) from a 5 ps to a 40 ps input edge,
+against 20.8 ps at 80 ps and 54.2 ps at 320 ps. About 15 ps of view error
+remains at a sharp edge from the views' other simplifications, so the error
+is expected near 25 ps at 40 ps and the reserve near
+30 + 65.7 + 25 = 121 ps.
+
+Both rules were met by a timing ECO on release 1.2's routed top (release
+1.3). A pin whose edge is slower than 36 ps at SS gets a BUFx4 in a free site
+beside it, and a net longer than 40 um also gets one beside its driver and
+repeaters at most 90 um apart, so that no buffer input is slow either. The
+first round works from sign-off's extraction of release 1.2's top, and a
+second one mends the pins whose edge the first round's routing made slower.
+No placed cell moves, no partition changes, and the clock tree is not
+touched.
 
 Top ports
 ~~~~~~~~~
