@@ -271,6 +271,73 @@ foreach {group instances pattern direction} $groups {
     [{*}$format_slack [dict get $slacks min]] [dict size $reached]]
 }
 
+# Transition at the partition input pins
+# A hierarchical pin has no vertex in flat timing, so each pin takes the worst
+# late slew of the partition's loads on its inner net. A load with no arrival,
+# early or late, is held constant or untimed in this mode and prints none.
+# The top's constraints set no slew limit, so the slew check's limit is the
+# Liberty's. That check reports only the load with the least slack on a net,
+# and its limit never lets a failing load pass.
+foreach instance {u_tile0 u_tile1 u_tile2 u_tile3 u_wsum} {
+  foreach pin [get_pins $instance/* -filter "direction == input"] {
+    if {[$pin port_name] eq "clk"} continue
+
+    # $pin net gives an object named NULL where the pin has no net outside
+    set net_name none
+    set driver none
+    if {![catch {$pin net} outer] && $outer ne "NULL" && $outer ne ""} {
+      set net_name [get_full_name $outer]
+      set drivers {}
+      foreach driver_pin [sta::net_driver_pins $outer] {
+        if {[$driver_pin is_top_level_port]} {
+          lappend drivers port:[get_full_name $driver_pin]
+        } else {
+          lappend drivers [get_full_name $driver_pin]
+        }
+      }
+      if {[llength $drivers]} {
+        set driver [join $drivers ,]
+      }
+    }
+
+    set slew none
+    set limit none
+    set loads {}
+    if {![catch {[$pin term] net} inner] && $inner ne "NULL" && $inner ne ""} {
+      foreach load [get_pins -quiet -of_objects $inner] {
+        if {[$load is_leaf] && [$load is_load]} {
+          lappend loads $load
+        }
+      }
+    }
+    foreach load $loads {
+      set timed 0
+      foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+        if {![string match *INF [get_property $load $property]]} {
+          set timed 1
+        }
+      }
+      if {!$timed} continue
+      set load_slew [get_property $load slew_max]
+      if {$slew eq "none" || $load_slew > $slew} {
+        set slew $load_slew
+      }
+    }
+    if {[llength $loads]} {
+      sta::redirect_string_begin
+      report_check_types -max_slew -verbose -net $inner
+      set text [sta::redirect_string_end]
+      foreach {line value} [regexp -all -inline -line {^max slew\s+(\S+)$} $text] {
+        if {$limit eq "none" || $value < $limit} {
+          set limit $value
+        }
+      }
+    }
+    puts [format "flat: transition mode %s corner %s pin %s slew_ps %s kit_max_ps %s net %s driver %s" \
+      $mode $corner [get_full_name $pin] [{*}$format_slack $slew] [{*}$format_slack $limit] $net_name $driver]
+  }
+}
+
 # Every boundary path in full, one JSON report a line, for the level figures
 if {[info exists ::env(CHECK_PATHS)] && $::env(CHECK_PATHS) ne ""} {
   set handle [open $::env(CHECK_PATHS) w]

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Flat timing of the top and its partitions, linked, in every mode at SS and FF."""
+"""Flat timing of the top and its partitions, linked, in every mode at SS and FF, with the transition at
+every partition input pin."""
 
 import argparse
 import csv
@@ -16,6 +17,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 EXPORT = ROOT / "flow/check_flat_export.tcl"
 TIMING = ROOT / "flow/check_flat_timing.tcl"
+NETS = ROOT / "flow/check_flat_nets.tcl"
 LEVELS = ("dbf_tile", "dbf_wsum", "dbf_top")
 MODES = ("func", "mbist", "shift")
 CORNERS = ("SS", "FF")
@@ -32,6 +34,11 @@ GROUPS = ("dbf_tile.elem_in", "dbf_tile.phase_in", "dbf_tile.cfg_in", "dbf_tile.
 UNTIMED_GROUPS = {("func", "dbf_tile.scan_en"), ("mbist", "dbf_tile.scan_en"),
                   ("func", "dbf_wsum.scan_en"), ("mbist", "dbf_wsum.scan_en")}
 GROUP_FIELDS = ("mode", "corner", "group", "pins", "setup_wns_ps", "hold_wns_ps", "endpoints")
+
+# Partition input pins: the most transition at SS, clock pins aside
+PIN_TRANSITION_SS = 40.0
+CLOCK_PORTS = {"clk"}
+TRANSITION_FIELDS = ("mode", "corner", "pin", "slew_ps", "kit_max_ps", "net", "driver", "wire_um")
 
 SLACK = r"(-?\d+\.\d+|none)"
 LINES = {
@@ -52,6 +59,8 @@ LINES = {
                          r"(-?\d+\.\d+) mean_ps (-?\d+\.\d+)$"),
     "group": re.compile(rf"flat: mode (\w+) corner (\w+) group (\S+) pins (\d+) setup_wns_ps {SLACK} "
                         rf"hold_wns_ps {SLACK} endpoints (\d+)$"),
+    "transition": re.compile(r"flat: transition mode (\w+) corner (\w+) pin (\S+) slew_ps (\d+\.\d|none) "
+                             r"kit_max_ps (\d+\.\d|none) net (\S+) driver (\S+)$"),
     # The kit's Liberty has timing groups on some output pins, which OpenSTA skips
     "kit": re.compile(r"Warning 1212: \S+\.lib(\.gz)? line \d+, timing group from output port\.$"),
 }
@@ -250,6 +259,212 @@ def judge_groups(mode, corner, matches, log):
     return (rows if not problems else None), problems
 
 
+# Input pins of every partition copy, from the ports that its netlist declares
+def partition_input_pins(views):
+    pins = set()
+    problems = []
+    declaration = re.compile(r"\s*input\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);")
+    for level in ("dbf_tile", "dbf_wsum"):
+        netlist = views[level]["netlist"]
+        text = Path(netlist).read_text()
+        body = re.search(rf"^module\s+{level}\b(.*?)^endmodule", text, re.S | re.M)
+        if not body:
+            problems.append(f"{level}: no module {level} in {netlist}")
+            continue
+        ports = []
+        for line in body.group(1).splitlines():
+            match = declaration.match(line)
+            if not match:
+                continue
+            first, last, names = match.groups()
+            for name in (name.strip() for name in names.split(",")):
+                if first is None:
+                    ports.append(name)
+                else:
+                    step = 1 if int(last) >= int(first) else -1
+                    ports += [f"{name}[{bit}]" for bit in range(int(first), int(last) + step, step)]
+        ports = [port for port in ports if port not in CLOCK_PORTS]
+        if not ports:
+            problems.append(f"{level}: no input ports in {netlist}")
+        for instance, instance_level in INSTANCES.items():
+            if instance_level == level:
+                pins.update(f"{instance}/{port}" for port in ports)
+    return pins, problems
+
+
+# Driver, loads and routed length of the top nets into the partitions, from the
+# top's database, once for every check
+NET_LINES = {
+    "net": re.compile(r"flat_nets: net (\S+) driver (\S+) wire_um (\d+\.\d+|none) loads (\S+(?: \S+)*)$"),
+    "summary": re.compile(r"flat_nets: database (\S+) nets (\d+) partition_pins (\d+)$"),
+    "unconnected": re.compile(r"flat_nets: unconnected (\S+)$"),
+}
+
+
+def top_nets(database, out, timeout, routed):
+    log = out / "nets.log"
+    environment = dict(os.environ, CHECK_ODB=str(database))
+    started = time.monotonic()
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(NETS)], stdout=handle,
+                                    stderr=subprocess.STDOUT, env=environment, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            status = None
+    problems = []
+    if status != 0:
+        problems.append(f"nets: openroad {'timed out' if status is None else f'exit {status}'}, see {log}")
+    pins = {}
+    summaries = []
+    for line in log.read_text().splitlines():
+        if not line.strip():
+            continue
+        match = NET_LINES["net"].match(line)
+        if match:
+            net, driver, wire, loads = match.groups()
+            if wire == "none" and routed:
+                problems.append(f"nets: {net} has no routed wire in {database}")
+            for load in loads.split():
+                if load.split("/")[0] in INSTANCES:
+                    if load in pins:
+                        problems.append(f"nets: partition pin {load} on two nets, see {log}")
+                    pins[load] = {"net": net, "driver": driver, "wire_um": None if wire == "none" else float(wire)}
+            continue
+        match = NET_LINES["summary"].match(line)
+        if match:
+            summaries.append(match.groups())
+            continue
+        match = NET_LINES["unconnected"].match(line)
+        if match:
+            problems.append(f"nets: partition pin {match.group(1)} has no net in {database}")
+            continue
+        problems.append(f"nets: unexpected output: {line.strip()[:160]}")
+    if len(summaries) != 1:
+        problems.append(f"nets: {len(summaries)} summary lines, expected one, see {log}")
+    elif int(summaries[0][2]) != len(pins):
+        problems.append(f"nets: {summaries[0][2]} partition input pins in {database}, {len(pins)} on its nets")
+    return pins, problems, time.monotonic() - started
+
+
+# OpenSTA prints names without the escapes that the database keeps
+def plain(name):
+    return name.replace("\\", "")
+
+
+# Every partition input pin once in every session, at most 40 ps at SS and the
+# kit's maximum at both corners, with an edge in some mode, on the net and
+# driver that the top's database gives it
+def judge_transitions(results, expected, nets):
+    problems = []
+    rows = []
+    timed = {}
+    for mode, corner, status, log, seconds in results:
+        seen = {}
+        for line in log.read_text().splitlines():
+            match = LINES["transition"].match(line)
+            if not match:
+                continue
+            line_mode, line_corner, pin, slew, limit, net, driver = match.groups()
+            if (line_mode, line_corner) != (mode, corner):
+                problems.append(f"{mode} {corner}: transition line of mode {line_mode} corner {line_corner}")
+                continue
+            if pin not in expected:
+                problems.append(f"{mode} {corner}: transition of {pin}, which is no partition input pin")
+                continue
+            if pin in seen:
+                problems.append(f"{mode} {corner}: transition of {pin} reported twice")
+                continue
+            row = {"mode": mode, "corner": corner, "pin": pin, "slew_ps": slew, "kit_max_ps": limit, "net": net,
+                   "driver": driver, "wire_um": ""}
+            seen[pin] = row
+            rows.append(row)
+            layout = nets.get(pin)
+            if layout is None:
+                problems.append(f"{mode} {corner}: {pin} is on no net of the top's database")
+            else:
+                if layout["wire_um"] is not None:
+                    row["wire_um"] = f"{layout['wire_um']:.1f}"
+                layout_driver = plain(layout["driver"])
+                partition = layout_driver.split("/")[0]
+                same_driver = driver == layout_driver or (partition in INSTANCES
+                                                          and driver.startswith(partition + "/"))
+                if plain(layout["net"]) != net or not same_driver:
+                    problems.append(f"{mode} {corner}: {pin} on net {net} from {driver} in the netlist, on "
+                                    f"{plain(layout['net'])} from {layout_driver} in the database")
+            if net == "none" or driver == "none" or "," in driver:
+                problems.append(f"{mode} {corner}: {pin} has net {net} and driver {driver}, expected one of each")
+            if limit == "none":
+                problems.append(f"{mode} {corner}: {pin} reaches no cell inside its partition")
+            if slew != "none":
+                timed.setdefault(corner, set()).add(pin)
+        missing = sorted(expected - set(seen))
+        if missing:
+            problems.append(f"{mode} {corner}: no transition line for {len(missing)} of {len(expected)} partition "
+                            f"input pins ({', '.join(missing[:5])}{', ...' if len(missing) > 5 else ''}), see {log}")
+        edges = [row for row in seen.values() if row["slew_ps"] != "none"]
+        over_kit = [row for row in edges
+                    if row["kit_max_ps"] != "none" and float(row["slew_ps"]) > float(row["kit_max_ps"])]
+        over_budget = [row for row in edges if corner == "SS" and float(row["slew_ps"]) > PIN_TRANSITION_SS]
+        if over_budget:
+            problems.append(f"{mode} {corner}: {len(over_budget)} partition input pins over {PIN_TRANSITION_SS:.0f} ps")
+        if over_kit:
+            problems.append(f"{mode} {corner}: {len(over_kit)} partition input pins over the kit's maximum transition")
+    for corner in {corner for _, corner, _, _, _ in results}:
+        untimed = sorted(expected - timed.get(corner, set()))
+        if untimed:
+            problems.append(f"{corner}: {len(untimed)} partition input pins have no edge in any mode "
+                            f"({', '.join(untimed[:5])}{', ...' if len(untimed) > 5 else ''})")
+    return rows, problems
+
+
+def write_transitions(rows, out, clock, damaged, verdict):
+    table = out / "transitions.csv"
+    with open(table, "w", newline="") as handle:
+        handle.write(f"# partition input pins, flat timing, clock {clock}, verdict {verdict}"
+                     f"{', DELIBERATE DAMAGE' if damaged else ''}\n")
+        writer = csv.DictWriter(handle, fieldnames=TRANSITION_FIELDS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+    return table
+
+
+# Per session: pins, pins with an edge, the worst, and the pins over each limit;
+# then every pin over 40 ps at SS, worst first, with its top net
+def print_transitions(rows, sessions):
+    print(f"{'mode':6} {'corner':6} {'pins':>5} {'with edge':>9} {'worst ps':>9} "
+          f"{'over ' + format(PIN_TRANSITION_SS, '.0f') + ' ps':>11} {'over kit max':>12}")
+    for mode, corner in sessions:
+        session_rows = [row for row in rows if (row["mode"], row["corner"]) == (mode, corner)]
+        edges = [row for row in session_rows if row["slew_ps"] != "none"]
+        worst = max((float(row["slew_ps"]) for row in edges), default=None)
+        over_budget = sum(float(row["slew_ps"]) > PIN_TRANSITION_SS for row in edges) if corner == "SS" else "-"
+        over_kit = sum(row["kit_max_ps"] != "none" and float(row["slew_ps"]) > float(row["kit_max_ps"])
+                       for row in edges)
+        print(f"{mode:6} {corner:6} {len(session_rows):>5} {len(edges):>9} "
+              f"{'none' if worst is None else format(worst, '.1f'):>9} {over_budget:>11} {over_kit:>12}")
+
+    worst = {}
+    for row in rows:
+        if row["corner"] != "SS" or row["slew_ps"] == "none" or float(row["slew_ps"]) <= PIN_TRANSITION_SS:
+            continue
+        entry = worst.setdefault(row["pin"], {"row": row, "modes": []})
+        entry["modes"].append(row["mode"])
+        if float(row["slew_ps"]) > float(entry["row"]["slew_ps"]):
+            entry["row"] = row
+    if not worst:
+        return
+    print(f"flat_timing: partition input pins over {PIN_TRANSITION_SS:.0f} ps at SS, worst first")
+    print(f"  {'pin':24} {'slew ps':>8} {'kit max':>8} {'wire um':>8}  {'modes':16} net, driver")
+    for entry in sorted(worst.values(), key=lambda entry: -float(entry["row"]["slew_ps"])):
+        row = entry["row"]
+        print(f"  {row['pin']:24} {row['slew_ps']:>8} {row['kit_max_ps']:>8} {row['wire_um'] or 'none':>8}  "
+              f"{' '.join(entry['modes']):16} {row['net']}, {row['driver']}")
+    over_kit = [entry for entry in worst.values() if entry["row"]["kit_max_ps"] != "none"
+                and float(entry["row"]["slew_ps"]) > float(entry["row"]["kit_max_ps"])]
+    print(f"flat_timing: {len(worst)} distinct partition input pins over {PIN_TRANSITION_SS:.0f} ps at SS, "
+          f"{len(over_kit)} of them over the kit's maximum")
+
+
 # Views of each level: the netlist and extraction of the sign-off run that judged
 # its database, or with --estimate-parasitics our own estimate from placement
 def level_views(options, out, tool):
@@ -335,6 +550,17 @@ def main():
     if options.clock == "ideal":
         print("flat_timing: clocks ideal, since the databases hold no clock tree")
 
+    expected, found = partition_input_pins(views)
+    problems += found
+    nets, found, seconds = top_nets(options.dbf_top, out, options.timeout, not options.estimate_parasitics)
+    problems += found
+    layout_pins = {pin for pin in nets if pin.split("/", 1)[1] not in CLOCK_PORTS}
+    if layout_pins != expected:
+        problems.append(f"the top's database has {len(layout_pins - expected)} partition input pins that the "
+                        f"netlists lack and lacks {len(expected - layout_pins)} of theirs")
+    print(f"flat_timing: {len(expected)} partition input pins, clock pins aside; their top nets from "
+          f"{options.dbf_top} ({seconds:.0f} s)")
+
     jobs = [(mode, corner) for mode in options.modes for corner in options.corners]
     with ThreadPoolExecutor(max_workers=max(1, min(2, options.jobs))) as pool:
         results = list(pool.map(lambda job: session(*job, views, options.clock, out, options.timeout), jobs))
@@ -351,8 +577,14 @@ def main():
             verdict = "PASS" if not found else "FAIL"
             print(f"{mode:6} {corner:6} {boundary[0]:>18} {boundary[1]:>8} {boundary[2]:>9} {overall[0]:>18} "
                   f"{overall[1]:>8} {overall[2]:>9}  {verdict} ({boundary[4]} boundary endpoints, {seconds:.0f} s)")
-    table = write_groups(judged, out, views, options.clock, options.damage_top_parasitics,
-                         "FAIL" if problems else "PASS")
+
+    rows, found = judge_transitions(results, expected, nets)
+    problems += found
+    print_transitions(rows, jobs)
+    verdict = "FAIL" if problems else "PASS"
+    table = write_transitions(rows, out, options.clock, options.damage_top_parasitics, verdict)
+    print(f"flat_timing: transitions at {len(expected)} partition input pins in {len(results)} sessions in {table}")
+    table = write_groups(judged, out, views, options.clock, options.damage_top_parasitics, verdict)
     if table:
         print(f"flat_timing: boundary groups of {len(judged)} sessions in {table}")
     else:
