@@ -390,3 +390,39 @@ Edge 1963 is s + 2 for the rerun accepted at s = 1961 (t + 1955). The first
 version of the bench printed the ``RERUN`` line with a padded string that the
 script did not read, and every rerun case failed on the ECO's netlist as an
 unread line until the line was fixed.
+
+A reset in the rerun
+~~~~~~~~~~~~~~~~~~~~
+
+The case ``rerun_reset`` resets the ECO's top in the middle of a rerun. After
+the clean first run (t = 6, N = 1939) the rerun is accepted at s = t + N + 16
+(edge 1961), and ``rst_n`` is low for the minimum of 4 edges from r = s + 969,
+half a run in (MILONGA-DBF interface, Reset). Both outputs must stay low from
+s + 2, the edge at which the rerun clears them, which also covers the low
+outputs from r + 3 that a reset gives (Memory self-test, A rerun). The next
+start comes at s + 2930, which is 2 + N + 16 edges after ``rst_n`` rises, so a
+rerun that went on through the reset (done at s + 1939) and a run started by
+the end of the reset (done at s + 2914) would both be seen. Its done is
+specified at s + 4869 (edge 6830). The bench prints two ``RESTART`` lines with
+the reset, the start and the edges over which done and fail stayed low, and
+the script checks them against these edges. We ran it with ``make mbist-gate``
+and the ECO's variables from its own checks
+(``MBIST_GATE_TOP=build/flow/dbf_top_eco/6_final.v``, the patched model and
+testbench, ``MBIST_GATE_CASES=rerun_reset``, ``MBIST_GATE_JOBS=2``,
+``MBIST_GATE_OUT=build/checks/eco2_mbist_reset``). It passed on seeds 1 to 3
+in 126 s, 117 s of it the Verilator build. The same run on seed 1 with the
+cases ``rerun_reset rerun``, on a copy of the netlist in which the reset input
+of ``_5364_``, the gate through which the reset clears
+``u_mbist_ctrl.running``, is tied low, passes the plain rerun and fails the
+new case. There ``running`` survives the reset, so the sequencer runs a whole
+pass again from the end of the reset and done rises at s + 2912. With the case
+added to ``MBIST_GATE_RERUN_CASES``, all ten cases passed on seeds 1 to 3. The
+reset case was not run with SDF::
+
+  mbist_gate: rerun_reset seed 1: mbist_done at t + 1939, mbist_fail 0; rerun at t + 1955: done low from s + 2, again at s + 4869, fail 0; rst_n low at s + 969 to s + 972, start at s + 2930, done and fail low from s + 2 to s + 4868, start scan_out 05226094f done 1 fail 0, 0.7 s, pass
+  MBIST GATE PASS (126 s)
+
+  mbist_gate: rerun_reset seed 1: mbist_done at t + 1939, mbist_fail 0; rerun at t + 1955: done low from s + 2, again at s + 2912, fail 0; rst_n low at s + 969 to s + 972, start at s + 2930, done and fail low from s + 2 to s + 2911, start scan_out 05226094f done 1 fail 0, 0.9 s, FAIL
+  mbist_gate: rerun  seed 1: mbist_done at t + 1939, mbist_fail 0; rerun at t + 1955: done low from s + 2, again at s + 1939, fail 0, start scan_out 05226094f done 1 fail 0, 0.6 s, pass
+  mbist_gate: rerun_reset seed 1: reset at s + 969: mbist_done and mbist_fail low from s + 2 to s + 2911, specified s + 2 to s + 4868
+  MBIST GATE FAIL: rerun_reset seed 1: edge 4873: mbist_done is 1 before edge 6830 and 6 more (126 s)

@@ -34,6 +34,7 @@ CASES = {
     "rerun_early": (0, 0),
     "rerun_held": (0, 0),
     "rerun_fault1": (1, 1),
+    "rerun_reset": (0, 0),
 }
 DEFAULT_CASES = ["clean", "fault1", "fault2", "fault3"]
 
@@ -47,7 +48,21 @@ RERUNS = {
     "rerun_early": (-2, False, False),
     "rerun_held": (-2, True, False),
     "rerun_fault1": (RERUN_GAP, False, True),
+    "rerun_reset": (RERUN_GAP, False, True),
 }
+
+# A reset at its minimum length in the middle of an accepted rerun at s, then one start. The
+# start waits until a run that the reset failed to stop (done at s + N), or one that the end of
+# the reset started by itself (done at s + R + 4 + 2 + N), would have been seen, so the outputs
+# must stay low from s + 2 up to its own done.
+RESET_EDGES = 4
+RERUN_RESETS = {"rerun_reset"}
+
+
+def rerun_reset(length):
+    """Edges of the reset and of the start after it, from the rerun's start s."""
+    reset = length // 2
+    return reset, reset + RESET_EDGES + 2 + length + RERUN_GAP
 
 # Random start content of a macro holds about half ones, 2048 of its 4096 bits
 MEMORY_ONES = (1536, 2560)
@@ -68,6 +83,11 @@ LINES = {
     "lost": re.compile(r"RERUN mbist_done low from edge (\d+) \(s \+ (\d+)\), never high again up to edge (\d+)$"),
     "again": re.compile(r"RERUN mbist_done low from edge (\d+) \(s \+ (\d+)\), high again at edge (\d+) "
                         r"\(s \+ (\d+)\), mbist_fail ([01xz])$"),
+    "restart": re.compile(r"RESTART rst_n low at edges (\d+) to (\d+) \(s \+ (\d+) to s \+ (\d+)\), "
+                          r"mbist_start high at edge (\d+) \(s \+ (\d+)\)$"),
+    "low": re.compile(r"RESTART mbist_done and mbist_fail low from edge (\d+) \(s \+ (\d+)\) to "
+                      r"(edge (\d+) \(s \+ (\d+)\)|the last edge (\d+))$"),
+    "never_low": re.compile(r"RESTART mbist_done and mbist_fail never both low from edge (\d+) to (\d+)$"),
     "delay": re.compile(r"DELAY mbist_done rose (\d+) ps after the clock edge$"),
     "result": re.compile(r"RESULT (\d+) edges, (\d+) errors$"),
     "pass": re.compile(r"MBIST BENCH PASS$"),
@@ -207,6 +227,9 @@ def simulate(command, log, timeout, case, seed, length, macros):
     if rerun:
         offset, held, accepted = rerun
         command += [f"+rerun={length + offset}", f"+rerun_held={int(held)}", f"+rerun_accepted={int(accepted)}"]
+    reset = rerun_reset(length) if case in RERUN_RESETS else None
+    if reset:
+        command += [f"+rerun_reset={reset[0]}", f"+restart={reset[1]}"]
     started = time.monotonic()
     status, output = run(command, log, timeout)
     seconds = time.monotonic() - started
@@ -273,9 +296,10 @@ def simulate(command, log, timeout, case, seed, length, macros):
         elif accepted and found["again"]:
             match = found["again"][0]
             again = (int(match.group(2)), int(match.group(4)), match.group(5))
-            if again[0] != 2 or again[1] != length or again[2] != str(expect_fail):
+            finish = reset[1] + length if reset else length
+            if len(found["again"]) != 1 or again[0] != 2 or again[1] != finish or again[2] != str(expect_fail):
                 problems.append(f"rerun at t + {length + offset}: mbist_done low from s + {again[0]}, high again at "
-                                f"s + {again[1]} with mbist_fail {again[2]}, specified s + 2, s + {length} and "
+                                f"s + {again[1]} with mbist_fail {again[2]}, specified s + 2, s + {finish} and "
                                 f"{expect_fail}")
         elif accepted and found["lost"]:
             problems.append(f"rerun at t + {length + offset}: mbist_done low from s + {found['lost'][0].group(2)}, "
@@ -289,12 +313,36 @@ def simulate(command, log, timeout, case, seed, length, macros):
             again = "ignored"
     elif found["rerun"] or found["stayed"] or found["lost"] or found["again"]:
         problems.append("RERUN lines in a case without a rerun")
+
+    # the reset stops the rerun, so both outputs stay low from s + 2 to the done of the next start
+    low = None
+    if reset:
+        heads = found["restart"]
+        expected = (reset[0], reset[0] + RESET_EDGES - 1, reset[1])
+        if len(heads) != 1 or tuple(int(heads[0].group(index)) for index in (3, 4, 6)) != expected:
+            problems.append("the bench ran without the reset and start of this case")
+        elif int(heads[0].group(2)) - int(heads[0].group(1)) + 1 != RESET_EDGES:
+            problems.append(f"rst_n low for {int(heads[0].group(2)) - int(heads[0].group(1)) + 1} edges, "
+                            f"expected {RESET_EDGES}")
+        finish = reset[1] + length - 1
+        if found["never_low"] or len(found["low"]) != 1:
+            problems.append(f"mbist_done and mbist_fail not low from s + 2, specified low from s + 2 to s + {finish}")
+        else:
+            match = found["low"][0]
+            low = (int(match.group(2)), int(match.group(5)) if match.group(5) else None)
+            if low != (2, finish):
+                until = f"s + {low[1]}" if low[1] is not None else "the last edge"
+                problems.append(f"reset at s + {reset[0]}: mbist_done and mbist_fail low from s + {low[0]} to "
+                                f"{until}, specified s + 2 to s + {finish}")
+    elif found["restart"] or found["low"] or found["never_low"]:
+        problems.append("RESTART lines in a case without a reset in the rerun")
     delays = [int(match.group(1)) for match in found["delay"]]
     rises = 2 if rerun and rerun[2] else 1
     if done and len(delays) != rises:
         problems.append(f"{len(delays)} DELAY lines, expected {rises}")
     return {"case": case, "seed": seed, "seconds": seconds, "done": done, "problems": problems,
             "delay": delays[0] if delays else None, "again": again, "rerun": rerun, "length": length,
+            "reset": reset, "low": low,
             "start": found["start"][0].groups() if found["start"] else None, "faults": faults}
 
 
@@ -316,6 +364,14 @@ def report(results, label):
                 outcome += f"; rerun at {edge}: done low from s + {again[0]}, again at s + {again[1]}, fail {again[2]}"
             else:
                 outcome += f"; rerun at {edge}: not as specified"
+        if result["reset"]:
+            low = result["low"]
+            reset, restart = result["reset"]
+            outcome += f"; rst_n low at s + {reset} to s + {reset + RESET_EDGES - 1}, start at s + {restart}"
+            if low and low[1] is not None:
+                outcome += f", done and fail low from s + {low[0]} to s + {low[1]}"
+            else:
+                outcome += ", done and fail not as specified"
         verdict = "pass" if not result["problems"] else "FAIL"
         print(f"mbist_gate: {label}{result['case']:6s} seed {result['seed']}: {outcome}, {state}, "
               f"{result['seconds']:.1f} s, {verdict}")

@@ -59,6 +59,12 @@ module dbf_mbist_gate_tb;
   int  rerun_held = 0;
   int  rerun_accepted = 0;
   int  rerun_edge = -1;
+  int  rerun_reset = -1;
+  int  restart = -1;
+  int  reset_edge = -1;
+  int  restart_edge = -1;
+  int  low_from = -1;
+  int  low_until = -1;
   int  cleared_edge = -1;
   int  again_edge = -1;
   bit  again_fail;
@@ -116,12 +122,15 @@ module dbf_mbist_gate_tb;
   endfunction
 
   // The values seen now are the ones that edge e takes. An accepted rerun at edge s clears both
-  // outputs from s + 2 until its own done at s + length.
+  // outputs from s + 2 until its own done at s + length. A reset in the rerun stops it, so they
+  // stay low until the done of the start that follows the reset.
   function automatic void observe(int e);
     int expected_edge;
+    int last_start;
     bit cleared;
     expected_edge = start_edge + length;
-    cleared = rerun_accepted && e >= rerun_edge + 2 && e < rerun_edge + length;
+    last_start = (restart_edge >= 0) ? restart_edge : rerun_edge;
+    cleared = rerun_accepted && e >= rerun_edge + 2 && e < last_start + length;
     if (e < FirstJudged) return;
     if (m_beam_tvalid !== 1'b0) error($sformatf("edge %0d: m_beam_tvalid is %b", e, m_beam_tvalid));
     if (mbist_done === 1'b1 && done_edge < 0) begin
@@ -135,23 +144,32 @@ module dbf_mbist_gate_tb;
         again_fail = mbist_fail;
       end
     end
+
+    // both outputs low without a break from s + 2
+    if (reset_edge >= 0 && e >= rerun_edge + 2 && low_until < 0) begin
+      if (mbist_done === 1'b0 && mbist_fail === 1'b0) begin
+        if (low_from < 0) low_from = e;
+      end else if (low_from >= 0) begin
+        low_until = e - 1;
+      end
+    end
     if (e < expected_edge || cleared) begin
       if (mbist_done !== 1'b0) error($sformatf("edge %0d: mbist_done is %b before edge %0d", e, mbist_done,
-                                               cleared ? rerun_edge + length : expected_edge));
+                                               cleared ? last_start + length : expected_edge));
       if (mbist_fail !== 1'b0) error($sformatf("edge %0d: mbist_fail is %b before edge %0d", e, mbist_fail,
-                                               cleared ? rerun_edge + length : expected_edge));
+                                               cleared ? last_start + length : expected_edge));
     end else begin
       if (mbist_done !== 1'b1) error($sformatf("edge %0d: mbist_done is %b, expected high from edge %0d", e,
                                                mbist_done, rerun_accepted && e >= rerun_edge + 2
-                                               ? rerun_edge + length : expected_edge));
+                                               ? last_start + length : expected_edge));
       if (mbist_fail !== 1'(expect_fail)) error($sformatf("edge %0d: mbist_fail is %b, expected %0d", e,
                                                           mbist_fail, expect_fail));
     end
   endfunction
 
   task automatic drive(int e);
-    rst_n = (e >= ResetEdges);
-    mbist_start = (e == start_edge) || (e == rerun_edge)
+    rst_n = (e >= ResetEdges) && !(reset_edge >= 0 && e >= reset_edge && e < reset_edge + ResetEdges);
+    mbist_start = (e == start_edge) || (e == rerun_edge) || (e == restart_edge)
                   || (rerun_held != 0 && rerun_edge >= 0 && e > rerun_edge);
   endtask
 
@@ -183,9 +201,18 @@ module dbf_mbist_gate_tb;
     void'($value$plusargs("rerun=%d", rerun));
     void'($value$plusargs("rerun_held=%d", rerun_held));
     void'($value$plusargs("rerun_accepted=%d", rerun_accepted));
+    void'($value$plusargs("rerun_reset=%d", rerun_reset));
+    void'($value$plusargs("restart=%d", restart));
+    if ((rerun_reset >= 0 || restart >= 0)
+        && (rerun_accepted == 0 || rerun_reset < 0 || restart < rerun_reset + ResetEdges)) begin
+      $display("MBIST BENCH FAIL: +rerun_reset and +restart need an accepted +rerun and a start after the reset");
+      $finish;
+    end
     start_edge = ResetEdges + 2;
     rerun_edge = (rerun >= 0) ? start_edge + rerun : -1;
-    edges = (rerun_accepted ? rerun_edge : start_edge) + length + HoldEdges;
+    reset_edge = (rerun_reset >= 0) ? rerun_edge + rerun_reset : -1;
+    restart_edge = (restart >= 0) ? rerun_edge + restart : -1;
+    edges = (restart_edge >= 0 ? restart_edge : rerun_accepted ? rerun_edge : start_edge) + length + HoldEdges;
 
     // Reset at its minimum length, then a start at the first accepting edge
     drive(0);
@@ -223,6 +250,19 @@ module dbf_mbist_gate_tb;
       else
         $display("RERUN mbist_done low from edge %0d (s + %0d), high again at edge %0d (s + %0d), mbist_fail %b",
                  cleared_edge, cleared_edge - rerun_edge, again_edge, again_edge - rerun_edge, again_fail);
+    end
+    if (reset_edge >= 0) begin
+      $display("RESTART rst_n low at edges %0d to %0d (s + %0d to s + %0d), mbist_start high at edge %0d (s + %0d)",
+               reset_edge, reset_edge + ResetEdges - 1, rerun_reset, rerun_reset + ResetEdges - 1, restart_edge,
+               restart);
+      if (low_from < 0)
+        $display("RESTART mbist_done and mbist_fail never both low from edge %0d to %0d", rerun_edge + 2, edges - 1);
+      else if (low_until < 0)
+        $display("RESTART mbist_done and mbist_fail low from edge %0d (s + %0d) to the last edge %0d", low_from,
+                 low_from - rerun_edge, edges - 1);
+      else
+        $display("RESTART mbist_done and mbist_fail low from edge %0d (s + %0d) to edge %0d (s + %0d)", low_from,
+                 low_from - rerun_edge, low_until, low_until - rerun_edge);
     end
     $display("RESULT %0d edges, %0d errors", edges, errors);
     if (errors == 0) $display("MBIST BENCH PASS");
