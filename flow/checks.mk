@@ -38,7 +38,7 @@ flat-timing:
 
 level-figures:
 	$(PYTHON) scripts/level_figures.py $(checks_inputs) $(checks_parasitics) --abstracts $(ABSTRACT_BUILD) \
-	  --clock $(CHECKS_CLOCK) --out $(CHECKS_BUILD)/figures
+	  --clock $(CHECKS_CLOCK) --jobs $(CHECKS_JOBS) --out $(CHECKS_BUILD)/figures
 
 # Every own check runs, and the target fails at the end if any of them failed
 own-checks:

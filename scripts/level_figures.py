@@ -2,6 +2,7 @@
 """Figures of every level against the targets that sign-off does not judge."""
 
 import argparse
+import csv
 import json
 import os
 import re
@@ -43,6 +44,9 @@ BOUNDARY_PATH = 864.0
 PARTITION_SIDE = 150.0
 DERATE = 0.05
 HOLD_UNCERTAINTY = 8.0
+# Partition input transition at SS, clock pins aside; reported here and judged
+# by flat timing
+PIN_TRANSITION = 40.0
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 LINES = {
@@ -109,21 +113,24 @@ def run_level(level, database, corner, spef, clock, out, timeout, damage):
     return found, problems
 
 
-# The top alone in mode func, with the partitions as their Liberty views
-def view_session(corner, netlist, spef, libraries, out, timeout):
-    paths = out / f"views_func_{corner}.jsonl"
+# The top alone in one mode, with the partitions as their Liberty views
+def view_session(mode, corner, netlist, spef, libraries, out, timeout):
+    paths = out / f"views_{mode}_{corner}.jsonl"
     paths.unlink(missing_ok=True)
-    environment = dict(os.environ, PROJECT_DIR=str(ROOT), CHECK_MODE="func", CHECK_CORNER=corner,
+    environment = dict(os.environ, PROJECT_DIR=str(ROOT), CHECK_MODE=mode, CHECK_CORNER=corner,
                        CHECK_NETLIST=str(netlist), CHECK_SPEF=str(spef),
                        CHECK_VIEWS=" ".join(str(library) for library in libraries), CHECK_PATHS=str(paths))
-    log = out / f"views_func_{corner}.log"
+    log = out / f"views_{mode}_{corner}.log"
+    started = time.monotonic()
     with open(log, "w") as handle:
         try:
             status = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(VIEW_TIMING)], stdout=handle,
                                     stderr=subprocess.STDOUT, env=environment, timeout=timeout).returncode
         except subprocess.TimeoutExpired:
             status = None
-    problems = [] if status == 0 else [f"views {corner}: sta {'timed out' if status is None else f'exit {status}'}, see {log}"]
+    seconds = time.monotonic() - started
+    name = f"views {mode} {corner}"
+    problems = [] if status == 0 else [f"{name}: sta {'timed out' if status is None else f'exit {status}'}, see {log}"]
     expected = [re.compile(r"views: clock propagated$"),
                 re.compile(r"views: level (\w+) clock pins (\d+) data pins (\d+)$"),
                 re.compile(r"views: paths (\S+) setup (\d+) hold (\d+)$"),
@@ -134,14 +141,14 @@ def view_session(corner, netlist, spef, libraries, out, timeout):
             continue
         match = next((pattern.match(line) for pattern in expected if pattern.match(line)), None)
         if match is None:
-            problems.append(f"views {corner}: unexpected output: {line.strip()[:160]}")
+            problems.append(f"{name}: unexpected output: {line.strip()[:160]}")
         elif line.startswith("views: level"):
             levels += 1
             if int(match.group(2)) == 0 or int(match.group(3)) == 0:
-                problems.append(f"views {corner}: level {match.group(1)} has no clock or no data pins")
+                problems.append(f"{name}: level {match.group(1)} has no clock or no data pins")
     if levels != len(flat_timing.INSTANCES):
-        problems.append(f"views {corner}: {levels} levels, expected {len(flat_timing.INSTANCES)}, see {log}")
-    return paths, problems
+        problems.append(f"{name}: {levels} levels, expected {len(flat_timing.INSTANCES)}, see {log}")
+    return paths, problems, seconds
 
 
 # One JSON report of OpenSTA a line, each holding one path
@@ -242,176 +249,377 @@ def worst_by_key(reports, name, problems):
     return worst
 
 
-# The views' slack against flat timing on the same boundary paths; positive where
-# the views see more slack than the flat design has
-def view_error(flat, views, corner, kind, problems):
-    flat_worst = worst_by_key(flat[kind], f"flat {corner}", problems)
-    view_worst = worst_by_key(views[kind], f"views {corner}", problems)
-    missing = sorted(set(flat_worst) - set(view_worst))
-    extra = sorted(set(view_worst) - set(flat_worst))
-    if missing:
-        problems.append(f"views {corner}: {len(missing)} boundary paths of flat timing are not timed on the views, "
-                        f"for example {missing[0][0]} to {missing[0][1]}")
-    if extra:
-        problems.append(f"views {corner}: {len(extra)} boundary paths on the views are not in flat timing, "
-                        f"for example {extra[0][0]} to {extra[0][1]}")
-    differences = sorted((view_worst[key]["slack"] - flat_worst[key]["slack"], key) for key in flat_worst if key in view_worst)
-    return differences
-
-
 def describe(key):
     launch, pin = key
     return f"{launch} to {pin}"
 
 
-# Boundary budget from the built design. The reserve holds the skew limit, OCV on
-# the longest unshared clock path at SS and the views' optimistic error, and the
-# top route gets what is left of the path. The hold side asks a minimum data
-# delay at FF of the skew limit, OCV on the unshared path and the uncertainty.
-def boundary_budget(report, flat, on_views, unshared):
-    problems = []
+# One figure a boundary key, where a larger value is worse. Paths or modes that
+# share a key keep the worst.
+def keep_worst(figures, key, record):
+    if key not in figures or record["value"] > figures[key]["value"]:
+        figures[key] = record
 
-    # Longest top route, late at SS
-    routes = []
-    for check in flat["SS"]["max"]:
+
+def union(per_mode):
+    merged = {}
+    for figures in per_mode:
+        for key, record in figures.items():
+            keep_worst(merged, key, record)
+    return merged
+
+
+# The views' slack against flat timing on the same boundary paths; positive where
+# the views see more slack than the flat design has
+def view_errors(flat, views, mode, corner, kind, problems):
+    check = "setup" if kind == "max" else "hold"
+    flat_worst = worst_by_key(flat, f"flat {mode} {corner} {check}", problems)
+    view_worst = worst_by_key(views, f"views {mode} {corner} {check}", problems)
+    missing = sorted(set(flat_worst) - set(view_worst))
+    extra = sorted(set(view_worst) - set(flat_worst))
+    if missing:
+        problems.append(f"views {mode} {corner} {check}: {len(missing)} boundary paths of flat timing are not timed on the "
+                        f"views, for example {describe(missing[0])}")
+    if extra:
+        problems.append(f"views {mode} {corner} {check}: {len(extra)} boundary paths on the views are not in flat timing, "
+                        f"for example {describe(extra[0])}")
+    return {key: {"value": view_worst[key]["slack"] - flat_worst[key]["slack"], "mode": mode}
+            for key in flat_worst if key in view_worst}
+
+
+def route_figures(checks, mode, corner, problems):
+    figures = {}
+    for check in checks:
         if level_of(check["startpoint"]) == "top":
             continue
         route = top_route(check)
-        if route is None:
-            problems.append(f"flat SS: no partition pins found on the path from {check['startpoint']} to {check['endpoint']}")
-        else:
-            routes.append(route)
-
-    # Views against flat timing
-    errors = {}
-    for corner, kind, check in (("SS", "max", "setup"), ("FF", "min", "hold")):
-        differences = view_error(flat[corner], on_views[corner], corner, kind, problems)
-        if not differences:
-            problems.append(f"views {corner}: no boundary path to compare with flat timing")
+        key = boundary_key(check)
+        if route is None or key is None:
+            problems.append(f"flat {mode} {corner}: no partition pins found on the path from {check['startpoint']} "
+                            f"to {check['endpoint']}")
             continue
-        (lowest, lowest_key), (highest, highest_key) = differences[0], differences[-1]
-        errors[corner] = max(0.0, highest)
-        report.measure(f"view error on the boundary paths, {check} {corner}",
-                       f"views {highest:+.1f} ps ({describe(highest_key)}) to {lowest:+.1f} ps ({describe(lowest_key)}) "
-                       f"against flat slack over {len(differences)} paths")
-    if not routes or len(errors) != 2:
-        return problems + ["the boundary budget lacks a measured part"]
+        keep_worst(figures, key, {"value": route[0], "from": route[1], "to": route[2], "mode": mode})
+    return figures
 
-    route, route_from, route_to = max(routes)
-    report.measure("longest top route on a boundary path, SS",
-                   f"{route:.1f} ps from {route_from} to {route_to}, over {len(routes)} paths launched in a partition")
-    reserve = BOUNDARY_SKEW + DERATE * unshared["SS"] + errors["SS"]
-    report.budget("boundary reserve, SS",
-                  f"{reserve:.1f} ps ({BOUNDARY_SKEW:.0f} ps skew limit, {DERATE * unshared['SS']:.1f} ps OCV on "
-                  f"{unshared['SS']:.1f} ps of unshared clock path, {errors['SS']:.1f} ps view error)")
-    top_budget = BOUNDARY_PATH - 2 * PARTITION_SIDE - reserve
-    report.figure("longest top route on a boundary path, SS", f"{route:.1f} ps",
-                  f"at most {BOUNDARY_PATH:.0f} - 2 x {PARTITION_SIDE:.0f} - {reserve:.1f} = {top_budget:.1f} ps",
-                  route <= top_budget)
 
-    # Top-launched paths into a partition, late at SS: the top keeps everything
-    # but the capturing partition's side and the reserve
-    parts = []
-    for check in flat["SS"]["max"]:
+def part_figures(checks, mode, corner, problems):
+    figures = {}
+    for check in checks:
         if level_of(check["startpoint"]) != "top" or level_of(check["endpoint"]) == "top":
             continue
         part = top_part(check)
-        if part is None:
-            problems.append(f"flat SS: no launching clock pin or partition pin on the path from {check['startpoint']} "
-                            f"to {check['endpoint']}")
-        else:
-            parts.append(part)
-    if not parts:
-        problems.append("flat SS: no boundary path launched in the top")
+        key = boundary_key(check)
+        if part is None or key is None:
+            problems.append(f"flat {mode} {corner}: no launching clock pin or partition pin on the path from "
+                            f"{check['startpoint']} to {check['endpoint']}")
+            continue
+        keep_worst(figures, key, {"value": part[0], "from": part[1], "to": part[2], "mode": mode})
+    return figures
+
+
+# Clock path that the two ends of one path do not share. Both clock paths run
+# from the clock port, and the common point is the last pin that both list at
+# the same place from there. Each side keeps the path's own arrivals (early on
+# one, late on the other), so their sum is close to the delay without derate.
+def unshared_clock(check):
+    launch = check["source_clock_path"]
+    capture = check["target_clock_path"]
+    if not launch or not capture or launch[-1]["instance"] != check["startpoint"].rpartition("/")[0] \
+            or capture[-1]["instance"] != check["endpoint"].rpartition("/")[0]:
+        return None
+    common = None
+    for index, (launch_pin, capture_pin) in enumerate(zip(launch, capture)):
+        if launch_pin["pin"] != capture_pin["pin"]:
+            break
+        common = index
+    if common is None or common == len(launch) - 1 or common == len(capture) - 1:
+        return None
+    unshared = launch[-1]["arrival"] - launch[common]["arrival"] + capture[-1]["arrival"] - capture[common]["arrival"]
+    return unshared, launch[common]["pin"]
+
+
+# Hold minimum of each boundary path from its own unshared clock path, against
+# its data delay from the launching clock pin to the capturing data pin; the
+# value is the shortfall
+def hold_figures(checks, mode, corner, problems):
+    figures = {}
+    for check in checks:
+        key = boundary_key(check)
+        clock = unshared_clock(check)
+        if key is None or clock is None:
+            problems.append(f"flat {mode} {corner}: {'no clock path to compare' if clock is None else 'no boundary pin'} "
+                            f"on the hold path from {check['startpoint']} to {check['endpoint']}")
+            continue
+        unshared, common = clock
+        delay = check["data_arrival_time"] - check["source_clock_path"][-1]["arrival"]
+        minimum = BOUNDARY_SKEW + DERATE * unshared + HOLD_UNCERTAINTY
+        keep_worst(figures, key, {"value": minimum - delay, "delay": delay, "minimum": minimum, "unshared": unshared,
+                                  "common": common, "slack": check["slack"], "startpoint": check["startpoint"],
+                                  "endpoint": check["endpoint"], "pin": key[1], "mode": mode, "corner": corner})
+    return figures
+
+
+def hold_reason(record):
+    reasons = ["negative flat hold slack"] if record["slack"] < 0 else []
+    if record["delay"] < BOUNDARY_SKEW + HOLD_UNCERTAINTY:
+        reasons.append(f"data delay under the skew limit and hold uncertainty alone "
+                       f"({BOUNDARY_SKEW + HOLD_UNCERTAINTY:.0f} ps)")
     else:
-        part, part_from, part_to = max(parts)
-        report.measure("longest top part of a boundary path launched in the top, SS",
-                       f"{part:.1f} ps from {part_from} to {part_to}, over {len(parts)} paths launched in the top")
-        top_share = BOUNDARY_PATH - PARTITION_SIDE - reserve
-        report.figure("longest top part of a boundary path launched in the top, SS", f"{part:.1f} ps",
-                      f"at most {BOUNDARY_PATH:.0f} - {PARTITION_SIDE:.0f} - {reserve:.1f} = {top_share:.1f} ps",
-                      part <= top_share)
+        reasons.append(f"data delay short of the OCV on {record['unshared']:.1f} ps of unshared clock path "
+                       f"({DERATE * record['unshared']:.1f} ps)")
+    return ", ".join(reasons)
 
-    # Hold side, early at FF
-    minimum = BOUNDARY_SKEW + DERATE * unshared["FF"] + HOLD_UNCERTAINTY
-    report.budget("boundary hold minimum, FF",
-                  f"{minimum:.1f} ps of data delay ({BOUNDARY_SKEW:.0f} ps skew limit, {DERATE * unshared['FF']:.1f} ps "
-                  f"OCV on {unshared['FF']:.1f} ps of unshared clock path, {HOLD_UNCERTAINTY:.0f} ps hold uncertainty)")
-    if not hold_screen(report, flat, "FF", minimum, problems):
-        return problems + ["flat FF: no boundary hold path"]
 
-    # The same lines at the other corner: the hold minimum early at SS, the
-    # reserve and the top route late at FF
-    minimum = BOUNDARY_SKEW + DERATE * unshared["SS"] + HOLD_UNCERTAINTY
-    report.budget("boundary hold minimum, SS",
-                  f"{minimum:.1f} ps of data delay ({BOUNDARY_SKEW:.0f} ps skew limit, {DERATE * unshared['SS']:.1f} ps "
-                  f"OCV on {unshared['SS']:.1f} ps of unshared clock path, {HOLD_UNCERTAINTY:.0f} ps hold uncertainty)")
-    if not hold_screen(report, flat, "SS", minimum, problems):
-        problems.append("flat SS: no boundary hold path")
-    differences = view_error(flat["FF"], on_views["FF"], "FF", "max", problems)
-    if differences:
-        (lowest, lowest_key), (highest, highest_key) = differences[0], differences[-1]
-        error = max(0.0, highest)
-        report.measure("view error on the boundary paths, setup FF",
-                       f"views {highest:+.1f} ps ({describe(highest_key)}) to {lowest:+.1f} ps ({describe(lowest_key)}) "
+HOLD_FIELDS = ("mode", "corner", "startpoint", "endpoint", "boundary_pin", "data_delay_ps", "minimum_ps",
+               "shortfall_ps", "flat_hold_slack_ps", "unshared_ps")
+
+
+def write_hold_table(path, under):
+    with open(path, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=HOLD_FIELDS, lineterminator="\n")
+        writer.writeheader()
+        for record in under:
+            writer.writerow({"mode": record["mode"], "corner": record["corner"], "startpoint": record["startpoint"],
+                             "endpoint": record["endpoint"], "boundary_pin": record["pin"],
+                             "data_delay_ps": f"{record['delay']:.1f}", "minimum_ps": f"{record['minimum']:.1f}",
+                             "shortfall_ps": f"{record['value']:.1f}", "flat_hold_slack_ps": f"{record['slack']:.1f}",
+                             "unshared_ps": f"{record['unshared']:.1f}"})
+
+
+# One line a partition input pin and session, printed by flat timing. The
+# fields are read by name, so the check needs only the line's own pattern.
+TRANSITION_LINE = ("mode", "corner", "pin", "slew_ps", "kit_max_ps", "net", "driver")
+
+
+def read_transitions(log, mode, corner, problems):
+    name = f"flat {mode} {corner}"
+    pattern = flat_timing.LINES.get("transition")
+    if pattern is None:
+        problems.append(f"{name}: flat timing reads no partition input transition lines")
+        return None
+    pins = {}
+    for line in log.read_text().splitlines():
+        if not line.startswith("flat: transition"):
+            continue
+        words = line.split()[2:]
+        fields = dict(zip(words[0::2], words[1::2]))
+        if not pattern.match(line) or tuple(words[0::2]) != TRANSITION_LINE or len(words) != 2 * len(TRANSITION_LINE):
+            problems.append(f"{name}: unread transition line: {line.strip()[:160]}")
+            continue
+        if (fields["mode"], fields["corner"]) != (mode, corner):
+            problems.append(f"{name}: a transition line reports mode {fields['mode']} corner {fields['corner']}")
+        if fields["pin"] in pins:
+            problems.append(f"{name}: transition of {fields['pin']} reported twice")
+        try:
+            fields["slew"] = None if fields["slew_ps"] == "none" else float(fields["slew_ps"])
+            fields["kit_max"] = None if fields["kit_max_ps"] == "none" else float(fields["kit_max_ps"])
+        except ValueError:
+            problems.append(f"{name}: unread transition line: {line.strip()[:160]}")
+            continue
+        pins[fields["pin"]] = fields
+    if not pins:
+        problems.append(f"{name}: no partition input transition lines, see {log}")
+        return None
+    return pins
+
+
+# Worst partition input transition of one mode at each corner, reported only,
+# since flat timing judges it. The partitions' clock port clk is left out,
+# because the budget holds for data pins.
+def report_transitions(report, mode, transitions):
+    for corner in flat_timing.CORNERS:
+        pins = transitions.get((mode, corner))
+        if pins is None:
+            continue
+        data = [fields for pin, fields in pins.items() if pin.rpartition("/")[2] != "clk"]
+        measured = [fields for fields in data if fields["slew"] is not None]
+        over = sum(fields["slew"] > PIN_TRANSITION for fields in measured)
+        unmeasured = len(data) - len(measured)
+        name = f"{mode}: worst partition input transition, {corner}"
+        if not measured:
+            report.measure(name, f"no value on any of {len(data)} pins")
+            continue
+        worst = max(measured, key=lambda fields: fields["slew"])
+        counted = (f"{over} of {len(data)} pins over {PIN_TRANSITION:.0f} ps" if corner == "SS"
+                   else f"budget of {PIN_TRANSITION:.0f} ps at SS, {over} of {len(data)} pins over it here")
+        limit = "none" if worst["kit_max"] is None else f"{worst['kit_max']:.0f} ps"
+        report.measure(name, f"{worst['slew']:.1f} ps at {worst['pin']} (net {worst['net']}, driver {worst['driver']}, "
+                             f"kit limit {limit}), {counted}{f', no value on {unmeasured}' if unmeasured else ''}")
+
+
+# The figures of the boundary budget in one set of modes
+def budget_figures(flat, on_views, modes, problems):
+    figures = {}
+    for corner in flat_timing.CORNERS:
+        figures["route", corner] = union(route_figures(flat[mode][corner]["max"], mode, corner, problems) for mode in modes)
+        figures["hold", corner] = union(hold_figures(flat[mode][corner]["min"], mode, corner, problems) for mode in modes)
+    figures["part", "SS"] = union(part_figures(flat[mode]["SS"]["max"], mode, "SS", problems) for mode in modes)
+    for corner, kind in (("SS", "max"), ("FF", "min"), ("FF", "max")):
+        figures["error", corner, kind] = union(view_errors(flat[mode][corner][kind], on_views[mode][corner][kind], mode,
+                                                           corner, kind, problems) for mode in modes)
+    return figures
+
+
+# Boundary budget from the built design, in one mode or judged over the union
+# of all three. The reserve holds the skew limit, OCV on the longest unshared
+# clock path and the views' optimistic error, and the top route gets what is
+# left of the path. The hold side asks every path for a data delay of the skew
+# limit, OCV on its own unshared clock path and the hold uncertainty.
+def report_budget(report, scope, figures, unshared, problems):
+    judged = scope == "all modes"
+    prefix = "" if judged else f"{scope}: "
+    suffix = ", all modes" if judged else ""
+
+    def tag(record):
+        return f" in {record['mode']}" if judged else ""
+
+    def compare(name, value, target, passed):
+        if judged:
+            report.figure(name, value, target, passed)
+        else:
+            report.measure(f"{prefix}{name}", f"{value}, budget {target}")
+
+    def budget(name, value):
+        (report.budget if judged else report.measure)(f"{prefix}{name}", value)
+
+    missing = [name for name, values in figures.items() if not values]
+    if missing:
+        problems.append(f"{scope}: the boundary budget lacks a measured part ({', '.join(' '.join(name) for name in missing)})")
+        return
+
+    # Views against flat timing
+    errors = {}
+    for corner, kind, check in (("SS", "max", "setup"), ("FF", "min", "hold"), ("FF", "max", "setup")):
+        differences = figures["error", corner, kind]
+        lowest = min(differences, key=lambda key: differences[key]["value"])
+        highest = max(differences, key=lambda key: differences[key]["value"])
+        errors[corner, kind] = max(0.0, differences[highest]["value"])
+        report.measure(f"{prefix}view error on the boundary paths, {check} {corner}{suffix}",
+                       f"views {differences[highest]['value']:+.1f} ps ({describe(highest)}{tag(differences[highest])}) "
+                       f"to {differences[lowest]['value']:+.1f} ps ({describe(lowest)}{tag(differences[lowest])}) "
                        f"against flat slack over {len(differences)} paths")
-        error_source = "view error at FF"
-    else:
-        error = errors["SS"]
-        error_source = "view error at SS, since the views gave none at FF"
-        print("level_figures: the view error for setup at FF was not measured, so the reserve at FF takes the one at SS")
-    routes = []
-    for check in flat["FF"]["max"]:
-        if level_of(check["startpoint"]) == "top":
+
+    # Reserve and top route, late at SS, then the same lines at FF. The budget
+    # keeps the functional period in shift too, because the same boundary paths
+    # run at speed in func and mbist.
+    reserve = {}
+    for corner in flat_timing.CORNERS:
+        length, source = unshared[corner]
+        error = errors[corner, "max"]
+        reserve[corner] = BOUNDARY_SKEW + DERATE * length + error
+        budget(f"boundary reserve, {corner}",
+               f"{reserve[corner]:.1f} ps ({BOUNDARY_SKEW:.0f} ps skew limit, {DERATE * length:.1f} ps OCV on "
+               f"{length:.1f} ps of unshared clock path{f' in {source}' if judged else ''}, {error:.1f} ps view error)")
+        routes = figures["route", corner]
+        key = max(routes, key=lambda key: routes[key]["value"])
+        route = routes[key]
+        left = BOUNDARY_PATH - 2 * PARTITION_SIDE - reserve[corner]
+        compare(f"longest top route on a boundary path, {corner}",
+                f"{route['value']:.1f} ps from {route['from']} to {route['to']}{tag(route)}, over {len(routes)} paths "
+                f"launched in a partition",
+                f"at most {BOUNDARY_PATH:.0f} - 2 x {PARTITION_SIDE:.0f} - {reserve[corner]:.1f} = {left:.1f} ps",
+                route["value"] <= left)
+
+    # Top-launched paths into a partition, late at SS: the top keeps everything
+    # but the capturing partition's side and the reserve
+    parts = figures["part", "SS"]
+    key = max(parts, key=lambda key: parts[key]["value"])
+    part = parts[key]
+    share = BOUNDARY_PATH - PARTITION_SIDE - reserve["SS"]
+    compare("longest top part of a boundary path launched in the top, SS",
+            f"{part['value']:.1f} ps from {part['from']} to {part['to']}{tag(part)}, over {len(parts)} paths "
+            f"launched in the top",
+            f"at most {BOUNDARY_PATH:.0f} - {PARTITION_SIDE:.0f} - {reserve['SS']:.1f} = {share:.1f} ps",
+            part["value"] <= share)
+
+    # Hold minimum of every path, early at FF and at SS
+    listed = []
+    for corner in ("FF", "SS"):
+        holds = figures["hold", corner]
+        under = sorted((record for record in holds.values() if record["value"] > 0), key=lambda record: -record["value"])
+        minimums = [record["minimum"] for record in holds.values()]
+        lengths = [record["unshared"] for record in holds.values()]
+        budget(f"boundary hold minimum of each path, {corner}",
+               f"{min(minimums):.1f} to {max(minimums):.1f} ps of data delay over {len(holds)} paths "
+               f"({BOUNDARY_SKEW:.0f} ps skew limit, 5% of the path's own {min(lengths):.1f} to {max(lengths):.1f} ps "
+               f"of unshared clock path, {HOLD_UNCERTAINTY:.0f} ps hold uncertainty)")
+        shortest = min(holds.values(), key=lambda record: record["delay"])
+        report.measure(f"{prefix}shortest boundary data delay, {corner}{suffix}",
+                       f"{shortest['delay']:.1f} ps from {shortest['startpoint']} to {shortest['endpoint']}{tag(shortest)}, "
+                       f"minimum {shortest['minimum']:.1f} ps")
+        name = f"flat hold slack of the boundary paths under their own hold minimum, {corner}"
+        if not under:
+            compare(name, f"none of {len(holds)} paths", "at least 0 ps", True)
             continue
-        route = top_route(check)
-        if route is None:
-            problems.append(f"flat FF: no partition pins found on the path from {check['startpoint']} to {check['endpoint']}")
+        worst = under[0]
+        if judged:
+            for record in under:
+                report.miss(f"boundary path under its own hold minimum, {corner}",
+                            f"mode {record['mode']}, {record['startpoint']} to {record['endpoint']} at {record['pin']}, "
+                            f"data delay {record['delay']:.1f} ps, minimum {record['minimum']:.1f} ps, shortfall "
+                            f"{record['value']:.1f} ps, flat hold slack {record['slack']:+.1f} ps, reason: "
+                            f"{hold_reason(record)}")
+            listed += under
         else:
-            routes.append(route)
-    if not routes:
-        return problems + ["flat FF: no boundary path launched in a partition"]
-    route, route_from, route_to = max(routes)
-    report.measure("longest top route on a boundary path, FF",
-                   f"{route:.1f} ps from {route_from} to {route_to}, over {len(routes)} paths launched in a partition")
-    reserve_fast = BOUNDARY_SKEW + DERATE * unshared["FF"] + error
-    report.budget("boundary reserve, FF",
-                  f"{reserve_fast:.1f} ps ({BOUNDARY_SKEW:.0f} ps skew limit, {DERATE * unshared['FF']:.1f} ps OCV on "
-                  f"{unshared['FF']:.1f} ps of unshared clock path, {error:.1f} ps {error_source})")
-    top_budget = BOUNDARY_PATH - 2 * PARTITION_SIDE - reserve_fast
-    report.figure("longest top route on a boundary path, FF", f"{route:.1f} ps",
-                  f"at most {BOUNDARY_PATH:.0f} - 2 x {PARTITION_SIDE:.0f} - {reserve_fast:.1f} = {top_budget:.1f} ps",
-                  route <= top_budget)
-    return problems
+            report.measure(f"{prefix}boundary paths under their own hold minimum, {corner}",
+                           f"{len(under)} of {len(holds)} paths, worst {worst['value']:.1f} ps short "
+                           f"({worst['delay']:.1f} against {worst['minimum']:.1f} ps, {worst['startpoint']} to "
+                           f"{worst['endpoint']}, {worst['unshared']:.1f} ps of clock path after {worst['common']}, "
+                           f"flat hold slack {worst['slack']:+.1f} ps)")
+        lowest = min(record["slack"] for record in under)
+        compare(name, f"{len(under)} of {len(holds)} paths, worst {lowest:+.1f} ps", "at least 0 ps", lowest >= 0)
+    return listed
 
 
-# Data delay of every boundary hold path at one corner, from the launching clock
-# pin to the capturing data pin, with the paths under the minimum listed
-def hold_screen(report, flat, corner, minimum, problems):
-    delays = []
-    for check in flat[corner]["min"]:
-        launch_clock = check["source_clock_path"][-1] if check["source_clock_path"] else None
-        if launch_clock is None or launch_clock["instance"] != check["startpoint"].rpartition("/")[0]:
-            problems.append(f"flat {corner}: no launching clock pin on the path from {check['startpoint']}")
-            continue
-        delays.append((check["data_arrival_time"] - launch_clock["arrival"], check["startpoint"], check["endpoint"],
-                       check["slack"]))
-    if not delays:
-        return False
-    delays.sort()
-    report.measure(f"shortest boundary data delay, {corner}",
-                   f"{delays[0][0]:.1f} ps from {delays[0][1]} to {delays[0][2]}, over {len(delays)} paths")
-    under = [delay for delay in delays if delay[0] < minimum]
-    for delay, start, end, slack in under:
-        report.miss(f"boundary data delay under the hold minimum, {corner}",
-                    f"{delay:.1f} ps from {start} to {end}, flat hold slack {slack:+.1f} ps, minimum {minimum:.1f} ps")
-    name = f"flat hold slack of the boundary paths under the hold minimum, {corner}"
-    if under:
-        worst = min(slack for *_, slack in under)
-        report.figure(name, f"{len(under)} of {len(delays)} paths, worst {worst:+.1f} ps", "at least 0 ps", worst >= 0)
+# Clock lines of one flat session: the skew between boundary registers, the
+# worst pair's clock paths, the longest unshared clock path and each partition's
+# port registers; returns the longest unshared path
+def clock_lines(report, mode, corner, log, clock, problems):
+    lines = log.read_text().splitlines() if log.is_file() else []
+    name = f"flat {mode} {corner}"
+    skews = [flat_timing.LINES["skew"].match(line) for line in lines]
+    skews = [match for match in skews if match]
+    if len(skews) != 1:
+        problems.append(f"{name}: {len(skews)} clock lines, expected one, see {log}")
+        return None
+    _, skew, earliest, latest = skews[0].groups()
+    figure = f"clock skew between boundary registers, {mode} {corner}"
+    if clock == "ideal":
+        report.figure(figure, "not measurable, ideal clock: the databases hold no clock tree",
+                      f"at most {BOUNDARY_SKEW:.0f} ps", False)
+        return None
+    report.figure(figure, f"{float(skew):.1f} ps, insertion {float(earliest):.1f} to {float(latest):.1f} ps",
+                  f"at most {BOUNDARY_SKEW:.0f} ps", float(skew) <= BOUNDARY_SKEW)
+    pairs = [flat_timing.LINES["pair"].match(line) for line in lines]
+    pairs = [match for match in pairs if match]
+    if len(pairs) != 1:
+        problems.append(f"{name}: {len(pairs)} worst pair lines, expected one, see {log}")
     else:
-        report.figure(name, f"none of {len(delays)} paths under {minimum:.1f} ps", "at least 0 ps", True)
-    return True
+        _, launch, capture, shared, unshared_launch, unshared_capture = pairs[0].groups()
+        report.measure(f"{mode}: clock path of the worst boundary pair, {corner}",
+                       f"{launch} to {capture}, {float(shared):.1f} ps shared, {float(unshared_launch):.1f} "
+                       f"and {float(unshared_capture):.1f} ps unshared")
+    spreads = [flat_timing.LINES["spread"].match(line) for line in lines]
+    spreads = [match for match in spreads if match]
+    if len(spreads) != len(flat_timing.INSTANCES) - 1:
+        problems.append(f"{name}: {len(spreads)} port register lines, expected {len(flat_timing.INSTANCES) - 1}, see {log}")
+    for match in spreads:
+        _, level, count, lowest, highest, mean = match.groups()
+        report.measure(f"{mode}: {level} port registers about the level's mean, {corner}",
+                       f"{float(lowest):+.1f} to {float(highest):+.1f} ps on {count} registers, mean {float(mean):.1f} ps")
+    longest = [flat_timing.LINES["unshared"].match(line) for line in lines]
+    longest = [match for match in longest if match]
+    if len(longest) != 1:
+        problems.append(f"{name}: {len(longest)} longest unshared clock path lines, expected one, see {log}")
+        return None
+    _, launch, capture, shared, unshared_launch, unshared_capture, count, unread = longest[0].groups()
+    if int(unread):
+        problems.append(f"{name}: {unread} of {count} boundary pairs have no clock path to compare")
+    unshared = float(unshared_launch) + float(unshared_capture)
+    report.measure(f"{mode}: longest clock path not shared by the ends of a boundary path, {corner}",
+                   f"{unshared:.1f} ps ({float(unshared_launch):.1f} and {float(unshared_capture):.1f}) from {launch} "
+                   f"to {capture}, {float(shared):.1f} ps shared, over {count} paths")
+    return unshared
 
 
 def main():
@@ -428,6 +636,7 @@ def main():
                         help="swap every second logic cell of the level to SLVT, in the session's copy alone")
     parser.add_argument("--damage-top-parasitics", action="store_true",
                         help="time scratch copies of the top's parasitics with every resistance 40 times larger")
+    parser.add_argument("--jobs", type=int, default=2, choices=(1, 2, 3), help="timing sessions in parallel")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
     options = parser.parse_args()
     os.chdir(ROOT)
@@ -524,7 +733,7 @@ def main():
                               float(lowest) >= MACRO_LEAD)
 
     # Boundary registers, flat, at both ends of every path between levels, and
-    # every boundary path in full, flat and on the partitions' views
+    # every boundary path in full, flat and on the partitions' views, in every mode
     if len(views) == len(LEVELS):
         if options.damage_top_parasitics:
             views["dbf_top"]["spef"] = {corner: flat_timing.damage_spef(views["dbf_top"]["spef"][corner], out, corner)
@@ -537,80 +746,70 @@ def main():
                 problems.append(f"timing view {library} not found")
             elif flat_timing.sha256(library) not in judged.values():
                 problems.append(f"timing view {library} is not one that the top's sign-off judged")
-        jobs = [("flat", corner) for corner in flat_timing.CORNERS] + [("views", corner) for corner in flat_timing.CORNERS]
+        jobs = [(kind, mode, corner) for mode in flat_timing.MODES for kind in ("flat", "views")
+                for corner in flat_timing.CORNERS]
 
         def run(job):
-            kind, corner = job
+            kind, mode, corner = job
             if kind == "flat":
-                return flat_timing.session("func", corner, views, options.clock, out, options.timeout,
-                                           out / f"flat_func_{corner}.jsonl")
-            return view_session(corner, views["dbf_top"]["netlist"], views["dbf_top"]["spef"][corner],
+                return flat_timing.session(mode, corner, views, options.clock, out, options.timeout,
+                                           out / f"flat_{mode}_{corner}.jsonl")
+            return view_session(mode, corner, views["dbf_top"]["netlist"], views["dbf_top"]["spef"][corner],
                                 libraries[corner], out, options.timeout)
 
-        with ThreadPoolExecutor(max_workers=2) as pool:
+        with ThreadPoolExecutor(max_workers=options.jobs) as pool:
             results = dict(zip(jobs, pool.map(run, jobs)))
-        unshared = {}
-        for corner in flat_timing.CORNERS:
-            mode, _, status, log, _ = results["flat", corner]
-            _, failed = flat_timing.judge(mode, corner, status, log, options.clock)
-            problems += [problem for problem in failed if "negative slack" not in problem]
-            skews = [line for line in log.read_text().splitlines() if flat_timing.LINES["skew"].match(line)]
-            name = f"clock skew between boundary registers, {corner}"
-            if len(skews) != 1:
-                problems.append(f"flat {corner}: {len(skews)} clock lines, expected one, see {log}")
-                continue
-            _, skew, earliest, latest = flat_timing.LINES["skew"].match(skews[0]).groups()
-            if options.clock == "ideal":
-                report.figure(name, "not measurable, ideal clock: the databases hold no clock tree",
-                              f"at most {BOUNDARY_SKEW:.0f} ps", False)
-            else:
-                report.figure(name, f"{float(skew):.1f} ps, insertion {float(earliest):.1f} to {float(latest):.1f} ps",
-                              f"at most {BOUNDARY_SKEW:.0f} ps", float(skew) <= BOUNDARY_SKEW)
-                lines = log.read_text().splitlines()
-                pairs = [flat_timing.LINES["pair"].match(line) for line in lines]
-                pairs = [match for match in pairs if match]
-                if len(pairs) != 1:
-                    problems.append(f"flat {corner}: {len(pairs)} worst pair lines, expected one, see {log}")
-                else:
-                    _, launch, capture, shared, unshared_launch, unshared_capture = pairs[0].groups()
-                    report.measure(f"clock path of the worst boundary pair, {corner}",
-                                   f"{launch} to {capture}, {float(shared):.1f} ps shared, {float(unshared_launch):.1f} "
-                                   f"and {float(unshared_capture):.1f} ps unshared")
-                longest = [flat_timing.LINES["unshared"].match(line) for line in lines]
-                longest = [match for match in longest if match]
-                if len(longest) != 1:
-                    problems.append(f"flat {corner}: {len(longest)} longest unshared clock path lines, expected one, see {log}")
-                else:
-                    _, launch, capture, shared, unshared_launch, unshared_capture, count, unread = longest[0].groups()
-                    if int(unread):
-                        problems.append(f"flat {corner}: {unread} of {count} boundary pairs have no clock path to compare")
-                    unshared[corner] = float(unshared_launch) + float(unshared_capture)
-                    report.measure(f"longest clock path not shared by the ends of a boundary path, {corner}",
-                                   f"{unshared[corner]:.1f} ps ({float(unshared_launch):.1f} and {float(unshared_capture):.1f}) "
-                                   f"from {launch} to {capture}, {float(shared):.1f} ps shared, over {count} paths")
-                spreads = [flat_timing.LINES["spread"].match(line) for line in lines]
-                spreads = [match for match in spreads if match]
-                if len(spreads) != len(flat_timing.INSTANCES) - 1:
-                    problems.append(f"flat {corner}: {len(spreads)} port register lines, expected "
-                                    f"{len(flat_timing.INSTANCES) - 1}, see {log}")
-                for match in spreads:
-                    _, level, count, lowest, highest, mean = match.groups()
-                    report.measure(f"{level} port registers about the level's mean, {corner}",
-                                   f"{float(lowest):+.1f} to {float(highest):+.1f} ps on {count} registers, "
-                                   f"mean {float(mean):.1f} ps")
+        print("level_figures: session times, " + ", ".join(f"{kind} {mode} {corner} {result[-1]:.0f} s"
+                                                            for (kind, mode, corner), result in results.items()))
+        unshared = {mode: {} for mode in flat_timing.MODES}
+        transitions = {}
+        unread_transitions = []
+        for mode in flat_timing.MODES:
+            for corner in flat_timing.CORNERS:
+                _, _, status, log, _ = results["flat", mode, corner]
+                _, failed = flat_timing.judge(mode, corner, status, log, options.clock)
+                problems += [problem for problem in failed if "negative slack" not in problem]
+                transitions[mode, corner] = read_transitions(log, mode, corner, unread_transitions)
+                measured = clock_lines(report, mode, corner, log, options.clock, problems)
+                if measured is not None:
+                    unshared[mode][corner] = measured
+        found = [pins for pins in transitions.values() if pins]
+        if any(pins.keys() != found[0].keys() for pins in found):
+            unread_transitions.append("the flat sessions report transitions on different partition input pins")
         flat, on_views = {}, {}
-        for corner in flat_timing.CORNERS:
-            flat[corner], failed = read_paths(out / f"flat_func_{corner}.jsonl", f"flat {corner}")
-            problems += failed
-            view_paths, failed = results["views", corner]
-            problems += failed
-            on_views[corner], failed = read_paths(view_paths, f"views {corner}")
-            problems += failed
+        for mode in flat_timing.MODES:
+            flat[mode], on_views[mode] = {}, {}
+            for corner in flat_timing.CORNERS:
+                flat[mode][corner], failed = read_paths(out / f"flat_{mode}_{corner}.jsonl", f"flat {mode} {corner}")
+                problems += failed
+                view_paths, failed, _ = results["views", mode, corner]
+                problems += failed
+                on_views[mode][corner], failed = read_paths(view_paths, f"views {mode} {corner}")
+                problems += failed
+        table = out / "hold_under.csv"
+        table.unlink(missing_ok=True)
         if options.clock == "ideal":
             report.figure("boundary budget", "not measurable, ideal clock: the databases hold no clock tree",
                           "reserve, top route and hold minimum from the built design", False)
-        elif len(unshared) == len(flat_timing.CORNERS):
-            problems += boundary_budget(report, flat, on_views, unshared)
+        elif all(len(unshared[mode]) == len(flat_timing.CORNERS) for mode in flat_timing.MODES):
+            for mode in flat_timing.MODES:
+                report_transitions(report, mode, transitions)
+                report_budget(report, mode, budget_figures(flat, on_views, [mode], problems),
+                              {corner: (unshared[mode][corner], mode) for corner in flat_timing.CORNERS}, problems)
+            longest = {}
+            for corner in flat_timing.CORNERS:
+                mode = max(flat_timing.MODES, key=lambda mode: unshared[mode][corner])
+                longest[corner] = unshared[mode][corner], mode
+            # The per-mode figures above already listed every problem of the paths
+            print("level_figures: boundary budget over the union of all modes, the worst of each boundary path")
+            listed = report_budget(report, "all modes", budget_figures(flat, on_views, flat_timing.MODES, []),
+                                   longest, problems)
+            if listed is not None and not problems:
+                write_hold_table(table, listed)
+                print(f"level_figures: {len(listed)} boundary paths under their own hold minimum in {table}")
+            else:
+                problems.append(f"no {table.name}, since the boundary budget is incomplete")
+        problems += unread_transitions
     elif not problems:
         problems.append("views of some levels are missing, so the boundary clocks were not measured")
 
