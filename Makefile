@@ -39,6 +39,7 @@ ci-function:
 	$(SIGNOFF) run signoff/dbf_top.toml -D views=rtl -j $(CI_JOBS) --only lock,design,bench,coverage,mutants,faults --out build/signoff/dbf_top.ci
 	$(MAKE) eco-src
 	$(SIGNOFF) run signoff/dbf_top_eco.toml -D views=rtl -j $(CI_JOBS) --only lock,design,bench --out build/signoff/dbf_top_eco.ci
+	$(SIGNOFF) run signoff/dbf_top_eco2.toml -D views=rtl -j $(CI_JOBS) --only lock,design,bench --out build/signoff/dbf_top_eco2.ci
 	$(SIGNOFF) run signoff/dbf_tile.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/dbf_tile.ci
 	$(SIGNOFF) run signoff/dbf_wsum.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/dbf_wsum.ci
 
@@ -50,13 +51,15 @@ ci-flow:
 	$(PYTHON) scripts/check_floorplan.py --levels dbf_tile
 
 # every level from a clean checkout to GDS, the sign-off command at each level,
-# then the top's functional ECO with its own sign-off configuration, and the
-# project's own checks on the ECO's top; a failure is reported at the end,
+# then the top's functional ECO and the timing ECO on it, each with its own
+# sign-off configuration, and the project's own checks on the timing ECO's
+# top, which the release hands off; a failure is reported at the end,
 # after all have run. The partitions' runs come before the top's build, since
 # its views read their parasitics and its levels check reads their verdicts.
 SIGNOFF_JOBS ?= 8
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from a release build
+# SIGNOFF_ARGS='--release --record' for a release build: the release bars, and
+# runs/signoff.csv renewed
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -69,7 +72,9 @@ signoff:
 	$(SIGNOFF) run signoff/dbf_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) gds-dbf_top_eco ABSTRACT_SOURCE=6_final TOP_BUILD_PARTITIONS=0 || exit 1; \
 	$(SIGNOFF) run signoff/dbf_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
+	$(MAKE) gds-dbf_top_eco2 ABSTRACT_SOURCE=6_final TOP_BUILD_PARTITIONS=0 || exit 1; \
+	$(SIGNOFF) run signoff/dbf_top_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks-eco2 || status=1; \
 	exit $$status
 
 clean:

@@ -1,33 +1,46 @@
-# Own checks of the top with its functional ECO: its routed database and
-# netlist, its patched RTL and the rerun cases of the self-test. The partitions
-# are those of release 1.1, and the defaults of every check stay release 1.1's.
+# Own checks of the top with an ECO: its routed database and netlist, its
+# patched RTL and the rerun cases of the self-test. ECO_CHECKED names the
+# configuration: dbf_top_eco (release 1.2) or dbf_top_eco2 (the timing ECO on
+# it). The partitions are those of release 1.1, and the defaults of every check
+# stay release 1.1's.
 
-ECO_CHECKS_BUILD ?= build/checks/eco_final
-ECO_CHECKS_SIGNOFF ?= build/signoff/dbf_top_eco
+ECO_CHECKED ?= dbf_top_eco
+ECO_CHECKED_BUILD = $(FLOW_BUILD)/$(ECO_CHECKED)
+ECO_CHECKS_BUILD_dbf_top_eco = build/checks/eco_final
+ECO_CHECKS_BUILD_dbf_top_eco2 = build/checks/eco2_final
+ECO_CHECKS_BUILD ?= $(ECO_CHECKS_BUILD_$(ECO_CHECKED))
+ECO_CHECKS_SIGNOFF ?= build/signoff/$(ECO_CHECKED)
 
-# The ECO's one flop, right after the start request in chain 31; every other
-# chain must hold exactly the flops of release 1.1's top
-ECO_SCAN_REFERENCE ?= $(TOP_BUILD)/6_final.odb
-ECO_SCAN_ADDED = --added 31 'u_mbist_ctrl.start_previous$$_DFF_P_' 'u_mbist_ctrl.start_request$$_DFF_P_'
+# Chains against the database that the ECO started from. The functional ECO's
+# one flop comes right after the start request in chain 31; every other chain
+# must hold exactly the flops of the starting top.
+ECO_SCAN_REFERENCE_dbf_top_eco = $(TOP_BUILD)/6_final.odb
+ECO_SCAN_ADDED_dbf_top_eco = --added 31 'u_mbist_ctrl.start_previous$$_DFF_P_' 'u_mbist_ctrl.start_request$$_DFF_P_'
+ECO_SCAN_REFERENCE_dbf_top_eco2 = $(ECO_BUILD)/6_final.odb
+ECO_SCAN_ADDED_dbf_top_eco2 =
 
-eco_checks = CHECKS_ODB_dbf_top=$(ECO_BUILD)/6_final.odb CHECKS_SIGNOFF_dbf_top=$(ECO_CHECKS_SIGNOFF) \
+# The functional ECO's gates in the west region, the timing ECO's buffers beside their pins
+ECO_FLOORPLAN_dbf_top_eco = --eco-cells eco_
+ECO_FLOORPLAN_dbf_top_eco2 = --eco-cells eco_ --edge-cells edge_
+
+eco_checks = CHECKS_ODB_dbf_top=$(ECO_CHECKED_BUILD)/6_final.odb CHECKS_SIGNOFF_dbf_top=$(ECO_CHECKS_SIGNOFF) \
   CHECKS_BUILD=$(ECO_CHECKS_BUILD) \
   RESET_XCHECK_DESIGN=designs/dbf_top_eco.json RESET_XCHECK_MODEL=$(ECO_SRC)/tb/fakeregfile_64x64.sv \
   RESET_XCHECK_RERUN=1 RESET_XCHECK_OUT=$(ECO_CHECKS_BUILD)/reset \
-  MBIST_GATE_TOP=$(ECO_BUILD)/6_final.v MBIST_GATE_MODEL=$(ECO_SRC)/tb/fakeregfile_64x64.sv \
+  MBIST_GATE_TOP=$(ECO_CHECKED_BUILD)/6_final.v MBIST_GATE_MODEL=$(ECO_SRC)/tb/fakeregfile_64x64.sv \
   MBIST_GATE_TESTBENCH=$(ECO_SRC)/tb/dbf_tb.sv MBIST_GATE_CASES='$(MBIST_GATE_CASES) $(MBIST_GATE_RERUN_CASES)' \
   MBIST_GATE_OUT=$(ECO_CHECKS_BUILD)/mbist_gate \
   PROOFS_RTL=$(ECO_SRC)/rtl PROOFS_BUILD=$(ECO_CHECKS_BUILD)/proofs
 
-.PHONY: own-checks-eco scan-shift-eco check-floorplan-eco
+.PHONY: own-checks-eco own-checks-eco2 scan-shift-eco check-floorplan-eco
 
 scan-shift-eco:
 	$(PYTHON) scripts/scan_shift.py --dbf_tile $(CHECKS_ODB_dbf_tile) --dbf_wsum $(CHECKS_ODB_dbf_wsum) \
-	  --dbf_top $(ECO_BUILD)/6_final.odb --views $(CHECKS_VIEWS) --reference-top $(ECO_SCAN_REFERENCE) \
-	  $(ECO_SCAN_ADDED) --out $(ECO_CHECKS_BUILD)/scan
+	  --dbf_top $(ECO_CHECKED_BUILD)/6_final.odb --views $(CHECKS_VIEWS) \
+	  --reference-top $(ECO_SCAN_REFERENCE_$(ECO_CHECKED)) $(ECO_SCAN_ADDED_$(ECO_CHECKED)) --out $(ECO_CHECKS_BUILD)/scan
 
 check-floorplan-eco:
-	$(PYTHON) scripts/check_floorplan.py --top-database $(ECO_BUILD)/6_final.odb --eco-cells eco_
+	$(PYTHON) scripts/check_floorplan.py --top-database $(ECO_CHECKED_BUILD)/6_final.odb $(ECO_FLOORPLAN_$(ECO_CHECKED))
 
 # Every check runs, and the target fails at the end if any of them failed
 own-checks-eco: eco-src
@@ -35,5 +48,8 @@ own-checks-eco: eco-src
 	for check in scan-shift-eco flat-timing level-figures reset-xcheck check-floorplan-eco mbist-gate proofs; do \
 	  $(MAKE) --no-print-directory $$check $(eco_checks) || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own-checks-eco: FAIL:$$failed"; exit 1; fi; \
-	echo "own-checks-eco: PASS"
+	if [ -n "$$failed" ]; then echo "own-checks-eco: $(ECO_CHECKED) FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks-eco: $(ECO_CHECKED) PASS"
+
+own-checks-eco2:
+	$(MAKE) --no-print-directory own-checks-eco ECO_CHECKED=dbf_top_eco2

@@ -100,7 +100,7 @@ proc place_near {inst} {
 
 # Fill as in the top's final stage, then the database, DEF and netlist
 # without the physical cells
-proc finish_eco {} {
+proc finish_eco {{stage 6_final}} {
   global block out vt_list vt_tags
   set filler_masters {}
   foreach tag [lsort -unique [concat [lmap vt $vt_list {dict get $vt_tags $vt}] R]] {
@@ -109,7 +109,7 @@ proc finish_eco {} {
   filler_placement $filler_masters
   check_placement -verbose
   global_connect
-  save_stage 6_final
+  save_stage $stage
 
   set physical {}
   foreach inst [$block getInsts] {
@@ -118,6 +118,6 @@ proc finish_eco {} {
       lappend physical [$master getName]
     }
   }
-  write_def $out/6_final.def
-  write_verilog -remove_cells [lsort -unique $physical] $out/6_final.v
+  write_def $out/$stage.def
+  write_verilog -remove_cells [lsort -unique $physical] $out/$stage.v
 }

@@ -253,9 +253,10 @@ HANDOFF_MODES = func mbist shift
 HANDOFF_SIGNOFF = $(ABSTRACT_PARASITICS)
 HANDOFF_THREADS ?= 2
 
-# The top that is handed off: its build and sign-off folders. From release 1.2
-# it is the top with its functional ECO; HANDOFF_TOP=dbf_top gives release 1.1.
-HANDOFF_TOP ?= dbf_top_eco
+# The top that is handed off: its build and sign-off folders. From release 1.3
+# it is the top with the timing ECO; HANDOFF_TOP=dbf_top_eco gives release 1.2
+# and HANDOFF_TOP=dbf_top release 1.1.
+HANDOFF_TOP ?= dbf_top_eco2
 handoff_dir = $(if $(filter dbf_top,$(1)),$(HANDOFF_TOP),$(1))
 
 handoff_spef = $(HANDOFF_SIGNOFF)/$(call handoff_dir,$(1))/parasitics/$(2).spef

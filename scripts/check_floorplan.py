@@ -57,6 +57,10 @@ class Report:
         print(f"check_floorplan: {'PASS' if passed else 'FAIL'} {level} {check}: {detail}")
 
 
+# A buffer that sharpens a partition pin's edge drives a stub of a few um at most
+EDGE_REACH = 5.0
+
+
 def plain(name):
     return name.replace("\\", "")
 
@@ -471,6 +475,32 @@ def check_partition_chains(report, block, tiles, wsum):
 
 
 # Top floorplan: rows of partitions, channels, orientations and the pin plan
+# The timing ECO's buffers: placed, and each one that drives a partition pin beside it
+def check_edge_cells(report, block, prefix, reach_um):
+    cells = [inst for inst in block.getInsts() if plain(inst.getName()).startswith(prefix)]
+    unplaced = [plain(inst.getName()) for inst in cells if inst.getPlacementStatus() == "NONE"]
+    report.item("dbf_top", "edge buffers placed", bool(cells) and not unplaced,
+                f"{len(cells) - len(unplaced)} of {len(cells)} cells named {prefix}* placed"
+                + (f", unplaced {unplaced[:3]}" if unplaced else ""))
+    distances = []
+    for inst in cells:
+        box = inst.getBBox()
+        output = next((iterm for iterm in inst.getITerms() if iterm.isOutputSignal()), None)
+        net = output.getNet() if output else None
+        for iterm in net.getITerms() if net else []:
+            if iterm.getInst().getMaster().isBlock():
+                pin = iterm.getBBox()
+                gap = max(0, pin.xMin() - box.xMax(), box.xMin() - pin.xMax()) + \
+                    max(0, pin.yMin() - box.yMax(), box.yMin() - pin.yMax())
+                distances.append((um(gap, block), f"{plain(inst.getName())} to {plain(iterm.getInst().getName())}/"
+                                                  f"{plain(iterm.getMTerm().getName())}"))
+    farthest = max(distances) if distances else (None, "none")
+    report.item("dbf_top", "edge buffers beside their pins",
+                bool(distances) and farthest[0] <= reach_um,
+                f"{len(distances)} partition pins driven by {prefix}* cells, farthest "
+                + (f"{farthest[0]:.2f} um ({farthest[1]})" if distances else "none") + f", at most {reach_um:.0f} um")
+
+
 def check_top(report, settings, block, eco_prefix=None):
     die = block.getDieArea()
     width, height = um(die.dx(), block), um(die.dy(), block)
@@ -630,6 +660,8 @@ def main():
                         help="override a make setting, as on make's command line")
     parser.add_argument("--top-database", help="top database to judge, in place of the placed one of the top's build")
     parser.add_argument("--eco-cells", metavar="PREFIX", help="name prefix of an ECO's cells, which the west region holds")
+    parser.add_argument("--edge-cells", metavar="PREFIX",
+                        help="name prefix of the timing ECO's buffers, which stand beside the partition pins they drive")
     arguments = parser.parse_args()
     report = Report()
     try:
@@ -656,6 +688,8 @@ def main():
             else:
                 check_keepouts(report, level, settings, placed)
                 found = check_top(report, settings, placed, arguments.eco_cells)
+                if arguments.edge_cells:
+                    check_edge_cells(report, placed, arguments.edge_cells, EDGE_REACH)
                 if found:
                     check_partition_chains(report, placed, *found)
             check_layers(report, level, layers[level], placed)
