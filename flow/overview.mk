@@ -42,3 +42,22 @@ eco-image:
 	  --window $(ECO_IMAGE_WINDOW) $(ECO_IMAGE_DATABASES) $(ECO_IMAGE) $(ECO_IMAGE_WIDTH)
 
 .PHONY: eco-image
+
+# The timing ECO's buffers and hold pads and the routed wires of every net on
+# them, across the whole die, with the pads enlarged in an inset. The band
+# spans the die's full height, because the scan buffers stand in the west edge
+# channel and between tiles 0, 1 and 2 as well as in the row channel, the north
+# channel and the regions; with --band the script stops if a hold pad, or a
+# buffer outside the south channel, falls out of the picture.
+ECO2_IMAGE = runs/dbf_top_eco2_channels.png
+ECO2_IMAGE_WIDTH = 2400
+ECO2_IMAGE_DATABASES = $(FLOW_BUILD)/dbf_top_eco2/6_final.odb $(FLOW_BUILD)/dbf_tile/6_final.odb
+
+eco2-image:
+	@for database in $(ECO2_IMAGE_DATABASES); do \
+	  [ -s $$database ] || { echo "overview: $$database is missing; build the top and its timing ECO first"; exit 1; }; \
+	done
+	@$(OPENROAD) -python -no_init -no_splash -exit flow/overview_image.py --edges \
+	  $(ECO2_IMAGE_DATABASES) $(ECO2_IMAGE) $(ECO2_IMAGE_WIDTH)
+
+.PHONY: eco2-image
