@@ -363,10 +363,14 @@ route and the trunk had moved round the block's west end (rows E1 to E4).
        the measured view error (58.1 ps) give 153.8 ps, and the top route
        gets the 410.2 ps left, against a longest boundary route of 114.6 ps.
        The hold side asks 77.7 ps of data delay at FF, and the 119 boundary
-       paths under it are listed with their figures.
+       paths under it are listed with their figures. From release 1.3, with
+       every partition input held to 40 ps, the view error is 26.0 ps and the
+       reserve 121.8 ps (OCV 65.8 ps on 1,316.7 ps), which leaves 442.2 ps
+       for a top route of 108.1 ps.
      - level figures of 26 December 2026 on the release 1.1 databases
        (boundary reserve, top route and hold minimum lines), flat timing
-       of the same day
+       of the same day; from release 1.3 the level figures of run E4 in
+       func, mbist and shift
    * - E2
      - The top port budgets hold nothing back for the 5% derate on the
        registers' insertion (about 20 ps at SS).
@@ -519,9 +523,12 @@ RTL, constraints and records.
        (beam, phase broadcast, fail return, MBIST command and configuration
        stages) are listed with their data delay and flat hold slack, the
        worst +8.9 ps; they are not padded in this release, and the check
-       fails on a negative flat hold slack.
+       fails on a negative flat hold slack. From release 1.3 the minimum is
+       taken per path (review row K2); the 20 paths under their own were
+       padded, and the worst boundary hold in flat timing is +13.5 ps at FF.
      - level figures of the release build: hold minimum and the listed
-       paths, and flat timing hold at FF
+       paths, and flat timing hold at FF; from release 1.3 the level
+       figures and flat timing of run E4
    * - H6
      - The released top is filled, so new cells need fillers removed, which
        the frozen placement check counts as removed cells. A new flop is a
@@ -603,10 +610,13 @@ figures of the budget were recomputed and agree.
        minimum delay, so a faster partition output stage could pass its own
        sign-off and fail flat hold.
      - moderate
-     - Not fixed in this release: the paths are listed with their figures
-       (worst flat hold +8.9 ps). Assigning a minimum to the partition ports
-       or padding the short paths in the top is left for a later round.
-     - level figures (listed paths) and flat timing hold at FF
+     - Not fixed in release 1.2: the paths were listed with their figures
+       (worst flat hold +8.9 ps). Release 1.3 takes the minimum per path
+       (row K2) and pads the 20 paths under their own in the top; no path
+       is under its minimum now. The partition ports still ask for no
+       minimum delay.
+     - level figures (listed paths) and flat timing hold at FF; release
+       1.3: level figures and flat timing of run E4, no listed path
    * - J6
      - The budget's hold minimum is stated at FF and the view error
        measured for setup at SS; at SS the same rule would ask 103.7 ps.
@@ -633,8 +643,9 @@ figures of the budget were recomputed and agree.
        early data derate, so a path just over it can still fail flat hold.
      - minor
      - The screen is a listing, not a bound: flat timing fails on any
-       negative boundary slack, whichever path it is.
-     - flat timing
+       negative boundary slack, whichever path it is. Still so with the
+       per-path minimum of release 1.3.
+     - flat timing of run E4 (worst boundary hold +13.5 ps at FF)
    * - J9
      - The weight-and-sum's budgets count from its registers' mean arrival,
        about 8 ps before the port-register midpoint to which the top
@@ -643,7 +654,8 @@ figures of the budget were recomputed and agree.
      - Not fixed; the measured skew and flat timing hold the path. The
        offset is within the partition's port-register spread reported in
        the level figures.
-     - level figures (port registers about each level's mean)
+     - level figures of run E4 (weight-and-sum port registers -3.7 to
+       +14.5 ps about their mean at SS), flat timing of run E4
    * - J10
      - The budget was derived on release 1.1's layouts, while the ECO adds a
        sink and 27 cells next to the longest top route.
@@ -651,3 +663,71 @@ figures of the budget were recomputed and agree.
      - Flat timing and the level figures were run again on the ECO's top,
        with the same figures.
      - ``make own-checks-eco`` on the release build
+
+Timing ECO on the top's boundary nets (release 1.3)
+---------------------------------------------------
+
+Release 1.2 left long top nets driving partition inputs with 117 to 336 ps
+of transition at SS on the paths from top registers (and the tiles' scan
+inputs with up to 722 ps), a view error of 58 ps in the boundary reserve that
+rises with that edge, and 119 boundary paths listed under a single hold
+minimum of 77.7 ps. The plan to limit the transition at the partition input
+pins and to pad the short paths, as a timing ECO on release 1.2's routed top
+(specification, Timing budgets), was read by one reviewer with the
+requirements, the plan and the released design's records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covered by
+   * - K1
+     - The planned limit of 80 ps is not the edge that the partitions were
+       closed with (a BUFx4 into 1.5 to 5 fF, 14.5 to 23.3 ps at SS), and
+       the views time data pins at an ideal edge. At 80 ps the first cell is
+       16 to 20 ps slower than at an ideal edge, so the view error would
+       only fall to about 31 to 35 ps, and a tile input closed at +1.0 ps
+       against its 150 ps share would overrun it.
+     - moderate
+     - The limit is 40 ps at SS, about twice the closing edge, in every mode,
+       and the kit's maximum at both corners. The specification derives the
+       expected view error (about 25 ps) and reserve (about 121 ps) from the
+       kit's BUFx4 table. On release 1.3's top (run E4) every pin is at
+       most 35.3 ps at SS and 22.2 ps at FF in every mode, the view error is
+       26.0 ps and the reserve 121.8 ps.
+     - flat timing's transition check (seen failing on release 1.2's top,
+       80 pins over 40 ps), level figures on the ECO's top
+   * - K2
+     - The hold minimum of 77.7 ps takes 5% of the tile-to-weight-and-sum
+       pair's unshared clock path for every path. The ``beam_`` pairs share
+       234 ps and need about 56 ps, and the stages on a tile's own leaf about
+       52 ps, so padding to 77.7 ps would put about 119 pads into a
+       signed-off top, 84 of them at partition pins, where a delay cell's own
+       edge is 90.7 ps at SS.
+     - moderate
+     - The minimum is taken per path from the path's own unshared clock
+       path. The list is made after the edges are fixed, and a pad that ends
+       at a partition pin gets a buffer behind it. On release 1.2's top 20
+       ``beam_`` paths were under their own minimum (0.2 to 3.2 ps short),
+       none at a partition pin; the ECO's third round padded them with one
+       HB1xp67 each, and on release 1.3's top no path is under its own
+       minimum (53.6 to 75.6 ps at FF).
+     - level figures (per-path minimum, ``hold_under.csv``), flat hold at
+       FF, the ECO's third round
+   * - K3
+     - The boundary path dump behind both hold lists, and the view
+       comparison, ran in func only. ``bist_active`` (4 paths) exists only
+       in mbist and shift, and nine partition pins (``bist_active``,
+       ``scan_en``) have no edge in func, although ``scan_en`` reaches 7,352
+       endpoints a tile in shift.
+     - moderate
+     - The path dumps, the hold lists, the view comparison and the
+       transition check run in func, mbist and shift, and the union is
+       judged. The union holds 510 paths at FF (506 in func), and every
+       partition input pin has an edge in at least one mode (``scan_en`` in
+       shift only).
+     - level figures and flat timing in all three modes

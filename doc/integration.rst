@@ -204,8 +204,11 @@ they stand. It rebuilds nothing. It stops with a message when an input is
 missing, or when a database, a GDS, a constraints file or a partition view is
 not the one that its level's sign-off report judged. Every file is named after
 its level (``dbf_tile``, ``dbf_wsum`` or ``dbf_top``), then its corner or mode.
-From release 1.2 the top's views are those of the top with its functional
-ECO, whose ports, pins and outline are release 1.1's.
+From release 1.3 the top's views are those of the top with the timing ECO on
+the top of release 1.2 (``HANDOFF_TOP=dbf_top_eco`` gives release 1.2's), and
+its ports, pins and outline are release 1.1's. The top now delivers at most
+40 ps of transition to every partition input pin, so the partitions' views
+time their inputs within about 26 ps of flat timing.
 
 ==========  =====================================================  ================
 View        Contents                                               Per

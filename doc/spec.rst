@@ -653,59 +653,75 @@ setup uncertainty                                  25
 left for the path                                  864
 launching partition (clock to output, to the pin)  150
 capturing partition (pin to register, setup)       150
-reserve, as measured at SS                         153.8
-top route, what is left                            410.2
+reserve, as measured at SS                         121.8
+top route, what is left                            442.2
 =================================================  ======
 
 The reserve holds three parts, each taken at SS from the flat timing of the
-final layouts with sign-off's parasitics:
+final layouts with sign-off's parasitics, over the boundary paths of func,
+mbist and shift. The figures are those of release 1.3's top (run E4):
 
 =====================================================  ========
 Part of the reserve                                    ps
 =====================================================  ========
 clock skew at the boundary registers, the limit        30
-OCV, 5% of the longest unshared clock path (1,314.8)   65.7
-error of the partitions' timing views, optimistic      58.1
-reserve                                                153.8
+OCV, 5% of the longest unshared clock path (1,316.7)   65.8
+error of the partitions' timing views, optimistic      26.0
+reserve                                                121.8
 =====================================================  ========
 
 The unshared clock path is the sum of both ends' clock paths after the last
 pin that they share, over every boundary path. The longest runs from a
 stage of the top's weight write bus (``u_weight_data``) to the
-weight-and-sum's ``u_weights`` registers (653.3 and 661.5 ps, with 29.0 ps
+weight-and-sum's ``u_weights`` registers (655.2 and 661.5 ps, with 29.0 ps
 shared at the root). The view error is the top's slack on the views less the
 flat slack of the same boundary path, and only the side where the views see
-more slack counts. Its worst case is the MBIST command input ``bist_read`` of
-tile 3. Both timings reach the pin at the same time, but the view's check at
-the pin asks 58 ps less than the tile's own path from the pin to its
-register in flat timing.
+more slack counts. In release 1.2 it was 58.1 ps, on the MBIST command input
+``bist_read`` of tile 3, whose net reached the pin with a 165 ps edge. With
+every partition input at most 40 ps (see Partition input edges) it is
+26.0 ps, on the phase input ``phase_value[9]`` of tile 0 in shift, close to
+the 25 ps expected.
 
 The top route is the top's part of a path launched in a partition, from the
 output of the partition's last cell to the input of the receiving
 partition's first cell or to the top register's data pin. It includes the
-partitions' short port wires. The longest is 114.6 ps at SS, from tile 0's
+partitions' short port wires. The longest is 108.1 ps at SS, from tile 0's
 ``bist_fail`` output to the top's fail return register, well within the
-410.2 ps.
+442.2 ps.
 
 On a path that a top register launches into a partition, only the capturing
 partition's 150 ps and the reserve lie outside the top, so the top's part
 (from the register's clock pin, through its clock to output and the route, to
-the partition's first cell) may take 864 - 150 - 153.8 = 560.2 ps. The longest is
-308.0 ps at SS, from the reset stage ``reset_partition_n`` into tile 1.
+the partition's first cell) may take 864 - 150 - 121.8 = 592.2 ps. The
+longest is 402.5 ps at SS, from the reset stage ``reset_partition_n`` into
+tile 1, up from 308.0 ps in release 1.2, since that reset now runs through
+its own buffer chain.
 
 The hold side asks a minimum data delay (from the launching clock pin to the
 capturing data pin) of every boundary path, taken from that path's own clock
 paths. At FF it is the skew limit, 5% of the clock path that the path's two
-ends do not share, and the hold uncertainty. The beam paths from the
+ends do not share, and the hold uncertainty. The unshared part is taken
+from the path's clock paths as the hold check times them (launch early,
+capture late), from the last pin that both pass. The beam paths from the
 weight-and-sum into the top's ``m_beam`` registers, for example, share 234 ps
-of clock and need about 56 ps, while a tile-to-weight-and-sum path shares only
-the root and needs 30 + 39.7 + 8 = 77.7 ps. The same rule applies at SS. The
+of clock and need about 54 ps, while a tile-to-weight-and-sum path shares only
+the root and needs up to 75.6 ps. The same rule applies at SS. The
 boundary paths are dumped in func, mbist and shift, and the level figures
 judge the union of the three modes, since some paths (``bist_active``) exist
 only in mbist and shift. A path under its own minimum is padded in the top.
 
+In release 1.2, 20 of the 510 boundary paths were under their own minimum at
+FF, all ``beam_`` paths into ``m_beam_tdata[22]`` to ``[46]``, 0.2 to 3.2 ps
+short with at least +8.9 ps of flat hold slack, and none at SS (with one
+minimum of 77.7 ps, 119 were listed). The timing ECO put an HB1xp67 in front
+of each of the 20 registers. On release 1.3's top the minima are 53.6 to
+75.6 ps at FF and 64.0 to 100.0 ps at SS, no path is under its own, and the
+shortest path at FF has 54.8 ps against its 54.5 ps. The worst boundary hold
+slack in flat timing is +13.5 ps at FF.
+
 The reserve at FF is measured the same way, with the views' setup error at
-FF.
+FF: 30 + 39.9 + 14.0 = 83.9 ps, which leaves 480.1 ps for the top route at
+FF against the 76.7 ps measured.
 
 The views are written from the routed partitions without a driving cell on
 the clock port, which alone would add 25 ps to every arc, with the transition
@@ -713,7 +729,7 @@ of the BUFx8 that drives each partition pin (15 ps at SS, 12 at TT, 10 at
 FF), one corner a session, on the partition's sign-off parasitics read as
 SPEF.
 
-The measured skew is 20.3 ps at SS and 17.1 ps at FF, within its limit.
+The measured skew is 26.5 ps at SS and 16.6 ps at FF, within its limit.
 The paths between the weight-and-sum or the north channel and the tiles
 share only the root (review row E1), which is why the unshared path is so
 long. A clock pin on the weight-and-sum's south edge fed from the centre
@@ -756,10 +772,18 @@ Both rules were met by a timing ECO on release 1.2's routed top (release
 1.3). A pin whose edge is slower than 36 ps at SS gets a BUFx4 in a free site
 beside it, and a net longer than 40 um also gets one beside its driver and
 repeaters at most 90 um apart, so that no buffer input is slow either. The
-first round works from sign-off's extraction of release 1.2's top, and a
-second one mends the pins whose edge the first round's routing made slower.
+first round works from sign-off's extraction of release 1.2's top, a
+second one mends the pins whose edge the first round's routing made slower,
+and a third adds the hold pads (see Boundary paths).
 No placed cell moves, no partition changes, and the clock tree is not
-touched.
+touched. Release 1.3's top has 165 such buffers (run E4). Every partition
+input pin is at most 35.3 ps at SS and 22.2 ps at FF in every mode, the worst
+being ``scan_in[2]`` of the weight-and-sum, which kept its own input buffer.
+The tiles' port registers are clocked 2.0 to 5.7 ps later at SS than in
+release 1.2, so the boundary skew rose from 20.3 to 26.5 ps at SS (16.6 ps at
+FF), still within the 30 ps limit. The clock nets to the tiles' pins kept
+their wires, so we take the cause to be coupling to the new wires along the
+row channel, which has not been proved.
 
 Top ports
 ~~~~~~~~~
@@ -774,7 +798,7 @@ The derate is not part of that count, though. Sign-off times every port with
 5% OCV against the registers' mean arrival, so the early derate on a
 capturing register's clock (or the late one on a launching register's) takes
 5% of that register's insertion from the time left inside. The boundary
-registers' insertion reaches 691 ps at SS and 422 ps at FF, so each top port
+registers' insertion reaches 691 ps at SS and 421 ps at FF, so each top port
 gives up to 35 ps of its setup budget at SS, and each input needs up to 21 ps
 more data delay than the register's hold at FF.
 
@@ -808,7 +832,7 @@ Budget                               Plan    Limit
 ===================================  ======  =======
 latency, tile port to beam sample    25      32
 phase broadcast, cycles              5       7
-top route on a boundary path, ps     114.6   410.2
+top route on a boundary path, ps     108.1   442.2
 static IR drop, partition + top      1 + 2%  3%
 MBIST run, edges                     1,939
 SLVT share of cells                          32%
@@ -889,7 +913,8 @@ no cell to the macro inputs. Every level
 was rebuilt from it on the outline below. Release 1.2 changes the self-test
 controller again, but as a functional ECO: ``rtl/`` keeps release 1.1's RTL,
 and the change is a patch that the build applies to a copy (see Memory
-self-test).
+self-test). Release 1.3 changes no RTL: its timing ECO adds buffers and
+delay cells to release 1.2's routed top (see Timing budgets).
 
 The outline below is what the frozen netlists give at the utilization
 targets, with the die 3:1 and the channels of the top under 10 um. It is fixed

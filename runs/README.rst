@@ -18,7 +18,10 @@ W14e were stopped after their tree figures. Run P10 stopped at global route,
 whose estimate its figures are. Run P11 was not signed off, and its flow
 figures rest on an extraction that missed the new clock nets (see its
 record). Run E1 is the top's functional ECO on the routed top of P12, with
-its own sign-off configuration. The records explain the runs that decided
+its own sign-off configuration. Runs E2 to E4 are the timing ECO on E1's
+database; E2 crashed in detailed routing (its DRC column is the router's
+count in its first pass), and E3 passed sign-off but for its goals and
+record. The records explain the runs that decided
 something.
 
 ====  ========  =======================  =====  ========  ========  =========  ========  =======  =============
@@ -66,6 +69,9 @@ P10   dbf_top   drop over the wsum       grt    -1.7      -1.7      -29.8      0
 P11   dbf_top   trunk, arm without wire  final  n/a       n/a       n/a        0         not run  43,347
 P12   dbf_top   arm with a tile's wire   final  +42.8     0.0       +13.7      0         0        43,347
 E1    dbf_top   ECO: self-test rerun     final  +43.8     0.0       +14.1      0         0        43,347
+E2    dbf_top   timing ECO, extraction   route  n/a       n/a       n/a        0         120,441  43,347
+E3    dbf_top   timing ECO, two rounds   final  +46.0     0.0       +11.6      0         0        43,347
+E4    dbf_top   timing ECO, with pads    final  +44.7     0.0       +11.6      0         0        43,347
 ====  ========  =======================  =====  ========  ========  =========  ========  =======  =============
 
 Records
@@ -107,5 +113,9 @@ Records
   (runs W14a to W14e) and the boundary skew before and after.
 * ``dbf_top_eco.rst``: the self-test's rerun as a functional ECO on the
   routed top (run E1), with the picture ``dbf_top_eco_west.png``.
+* ``dbf_top_eco2.rst``: the timing ECO on release 1.2's top (runs E2 to E4),
+  with the picture ``dbf_top_eco2_channels.png``.
+* ``checks_input_transition.rst``: the transition at every partition input
+  pin in flat timing, failing on release 1.2's top.
 * ``ir_mbist.rst``: the static drop at every level with the self-test's
   activity (review row D6).

@@ -346,3 +346,46 @@ both corners, the SS top route and the FF hold screen). The fallback to the
 SS view error was not exercised, since the FF view session gave every setup
 path. The top part of top-launched paths is judged at SS only, and the view
 comparison still runs in mode ``func`` only.
+
+Per-path hold minimum in every mode
+-----------------------------------
+
+The level figures now dump the boundary paths flat and on the views in func,
+mbist and shift at SS and FF (12 sessions, up to three at a time), report
+each mode's figures and judge the union, where a path known in several modes
+counts with its worst figure. The hold minimum is taken per path: 30 ps, 5%
+of the clock path that the path's two ends do not share, and 8 ps. The
+unshared part comes from the path's own clock paths in the hold check's JSON
+(launch early, capture late), from the last pin that both pass, found by
+walking both paths from the clock port; a path without a clock path to
+compare is a problem and fails the check. Paths under their own minimum are
+listed and also written to ``hold_under.csv``, which the timing ECO's pad
+round reads. The worst partition input transition of each mode is reported
+from the flat sessions' transition lines (flat timing judges it).
+
+On release 1.2's top (``build/checks/eco2_figures_before``) the check passed
+with 20 listed misses, all ``beam_`` paths into ``m_beam_tdata[22..46]``, 0.2
+to 3.2 ps short of minima of 53.6 to 75.4 ps at FF, with flat hold slack of at
+least +8.9 ps, and none at SS; with the single 77.7 ps minimum 119 were
+listed. The same run with ``--damage-top-parasitics`` failed 11 figures (the
+skew in all six sessions, the top route at SS and FF, the top part, and the
+hold slack of the listed paths at both corners) with 444 listed misses. Run E3's
+database gave the list of ``eco/hold_pads.csv``, and on run E4's no path is
+under its own minimum (``dbf_top_eco2.rst``).
+
+Before and after, on release 1.2's and release 1.3's tops:
+
+=========================================  =================  =================
+Figure                                     release 1.2 (E1)   release 1.3 (E4)
+=========================================  =================  =================
+boundary paths in the union                506 (func only)    510
+hold minimum, FF                           77.7 ps, one       53.6 to 75.6 ps
+paths under it, FF                         119                0
+view error, setup SS                       58.1 ps            26.0 ps
+reserve, SS                                153.8 ps           121.8 ps
+=========================================  =================  =================
+
+The minimum counts the unshared clock as the hold check times it, about 2 ps
+less at the longest path than the late arrivals at both ends that the reserve
+uses (797.7 ps at FF), so the longest minimum is 75.6 ps and not 77.8 ps. The
+CSV names one mode for a path that several modes share (the first, func).
