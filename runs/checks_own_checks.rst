@@ -143,4 +143,30 @@ the west region``, and a top database that does not exist fails with
 ``FAIL dbf_top database: FileNotFoundError``. The failing inputs of the scan
 shift and the self-test are in their own records.
 
-Not checked: the rerun cases with SDF, and a reset during a rerun.
+Not checked: the rerun cases with SDF.
+
+Own checks on release 1.3's top
+-------------------------------
+
+``make own-checks-eco2`` runs the same checks on the timing ECO's top (run
+E4), with the chains compared against release 1.2's top and no flop added,
+and the floorplan check also holding the timing ECO's buffers placed and
+beside the partition pins that they drive. On the build at commit e5f8426 it
+passed::
+
+  SCAN SHIFT PASS (246 s)
+  FLAT TIMING PASS (263 s)
+  LEVEL FIGURES PASS (0 figures failed, 0 problems, 0 listed misses, 218 s)
+  RESET XCHECK PASS
+  check_floorplan: PASS dbf_top edge buffers beside their pins: 89 partition pins driven by edge_* cells, farthest 1.91 um (edge_1_u_tile3_cfg_data_16_buffer0 to u_tile3/cfg_data[16]), at most 5 um
+  MBIST GATE PASS (85 s)
+  proofs: PASS
+  own-checks-eco: dbf_top_eco2 PASS
+
+The gate-level self-test now has the case ``rerun_reset``, a reset in the
+middle of an accepted rerun (``checks_mbist_gate.rst``). The floorplan check
+with ``--edge-cells edge_`` on release 1.2's top, which has no such buffers,
+fails with ``FAIL dbf_top edge buffers placed: 0 of 0 cells named edge_*
+placed`` and ``FAIL dbf_top edge buffers beside their pins: 0 partition pins
+driven by edge_* cells``. No database with a buffer far from its pin was
+tried.
