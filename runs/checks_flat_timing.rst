@@ -238,3 +238,26 @@ Each session also prints the longest clock path that the two ends of a
 boundary path do not share, over all boundary paths, and, when the level
 figures ask for it, writes every boundary path in full for the boundary
 budget (checks_level_figures.rst, Release 1.2).
+
+Release 1.3
+-----------
+
+Flat timing also reports and judges the transition at every partition input
+pin in each session (``checks_input_transition.rst``), which failed on
+release 1.2's top with 80 pins over 40 ps at SS. On release 1.3's top (run E4,
+``make own-checks-eco2``) it passed with these figures:
+
+======  ======  ===================  ================  =======================  ================
+Mode    Corner  Boundary setup (ps)  Boundary hold     Overall setup, hold      Worst input edge
+======  ======  ===================  ================  =======================  ================
+func    SS      +294.9               +60.6             +22.0, +25.1             35.3 ps
+func    FF      +501.0               +13.5             +210.1, +7.9             22.2 ps
+mbist   SS      +294.9               +60.6             +22.0, +25.1             35.3 ps
+mbist   FF      +501.0               +13.5             +210.1, +7.9             22.2 ps
+shift   SS      +3405.9              +60.6             +607.8, +12.4            35.3 ps
+shift   FF      +3612.0              +13.5             +1342.6, +7.9            22.2 ps
+======  ======  ===================  ================  =======================  ================
+
+The boundary setup slack at SS fell from +354.7 ps, mostly on the reset into
+the tiles, which now runs through buffer chains, and the boundary hold at FF
+rose from +8.9 ps with the pads on the ``beam_`` paths.
