@@ -58,8 +58,9 @@ ci-flow:
 # its views read their parasitics and its levels check reads their verdicts.
 SIGNOFF_JOBS ?= 8
 
-# SIGNOFF_ARGS='--release --record' for a release build: the release bars, and
-# runs/signoff.csv renewed
+# SIGNOFF_ARGS=--release for a release build: the release bars, with every
+# level's figures compared with runs/signoff.csv (SIGNOFF_ARGS=--record renews
+# that file in a run of its own)
 SIGNOFF_ARGS ?=
 
 signoff:

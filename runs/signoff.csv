@@ -41,6 +41,20 @@ dbf_top_eco,setup_slack_ns,0.043782
 dbf_top_eco,synth_cells,3734
 dbf_top_eco,timed_endpoints,8680
 dbf_top_eco,wire_length_um,60540.3
+dbf_top_eco2,bench_beam_interval_cycles,8
+dbf_top_eco2,bench_latency_cycles,25
+dbf_top_eco2,cell_area_um2,802.673
+dbf_top_eco2,core_area_um2,43152.5
+dbf_top_eco2,die_area_um2,43346.9
+dbf_top_eco2,excepted_endpoints,136
+dbf_top_eco2,exceptions,4
+dbf_top_eco2,hold_slack_ns,0.011555
+dbf_top_eco2,period_ns,0.889
+dbf_top_eco2,power_mw,143.313
+dbf_top_eco2,setup_slack_ns,0.044744
+dbf_top_eco2,synth_cells,3734
+dbf_top_eco2,timed_endpoints,8680
+dbf_top_eco2,wire_length_um,61358.4
 dbf_wsum,bench_beam_interval_cycles,8
 dbf_wsum,bench_latency_cycles,25
 dbf_wsum,cell_area_um2,4968.98
