@@ -120,7 +120,18 @@ checks in func, mbist and shift at SS, TT and FF, among them frozen (ports,
 pins, pin order, outline, placement and clock tree unchanged against release
 1.2's top), equivalence with the patched RTL's synthesis, DRC, LVS, IR and
 the six faults. Only the record failed, since ``runs/signoff.csv`` had no row
-for the configuration yet; the release build writes it with ``--record``.
+for the configuration yet. A run of its own with ``--record`` then wrote the
+row (SIGNOFF PASS, 31 checks), since sign-off refuses ``--record`` together
+with ``--release``, and a first release build started with both stopped at
+every sign-off step with ``SIGNOFF ERROR: CI and releases compare figures
+with the record; write it in a run of your own``.
+
+The clean release build (``make -j2 signoff SIGNOFF_ARGS=--release`` in a
+fresh clone at 44fca09, 120 minutes) rebuilt both ECOs with the same DEFs,
+byte for byte (sha256 68075ffe94e3 for release 1.2's top and 04b57d377cb4
+for release 1.3's), and gave SIGNOFF PASS with the release bars (32 checks,
+the record compared) and the same figures, and ``make own-checks-eco2``
+passed on it.
 
 .. code-block:: text
 
