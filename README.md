@@ -12,41 +12,27 @@ write-mask pass on all 16 macros) and 34 scan chains are part of the design.
 
 ![Assembled top: four tiles along the south edge with their history macros (pin edge in red), the weight-and-sum between the west and east top regions, the top's own cells as marks, and the top's clock distribution in purple (trunk round the weight-and-sum's west end to the centre of the row channel, equal arms to the tiles, and the weight-and-sum's arm of the same length through the north channel and the east region)](runs/dbf_top_overview.png)
 
-Release 1.3 is commit 44fca09. From a clean clone at that commit, `make
-signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS with the release
-bars at every level: the element tile, the weight-and-sum, release 1.1's
-assembled top, release 1.2's top with its functional ECO, and release 1.3's
-top with the timing ECO (`signoff/dbf_top_eco2.toml`), in every mode at SS,
-TT and FF, with the ECOs' frozen checks and the locked limits compared. Every
-own check passes on release 1.3's top: scan shift, flat timing with the
-transition at every partition input pin, the level figures with the boundary
-budget, the per-path hold minimum and skew, the reset simulation, the
-floorplan check, the gate-level self-test with its reruns and the mutant
-proofs. The design is signed off, and release 1.3's top is the one that
-`make handoff` collects. Later commits change documents and records only.
-
-Release 1.3 changes no function and no partition. A timing ECO on release
-1.2's routed top holds every partition input pin to at most 40 ps of
-transition at SS, as the partitions were closed with, where long top nets
-had reached up to 722 ps, and pads the boundary paths under their own hold
-minimum (specification, Timing budgets). Its scripted stage adds 165 buffers
-and 20 hold pads in free sites, moves no placed cell and keeps the clock tree
-(`runs/dbf_top_eco2.rst`, run E4). With sharp edges the views' error in the
-boundary reserve fell from 58.1 to 26.0 ps. Release 1.2 (1cb9a50) added the
-self-test's rerun without a reset as a functional ECO (`eco/mbist_rerun.patch`,
-run E1), release 1.1 (bdde59f) changed the top's clock distribution and
-closed the boundary skew, and release 1.0 (af16485) missed it.
+Release 1.3 is commit 44fca09, and it is signed off. From a clean clone at
+that commit, `make -j2 signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS with
+the release bars at every level on 26 December 2026 (120 minutes): the element
+tile, the weight-and-sum, release 1.1's assembled top, release 1.2's top with
+its functional ECO, and release 1.3's top with the timing ECO
+(`signoff/dbf_top_eco2.toml`), in every mode and corner. Every own check
+passes on release 1.3's top, which is the one that `make handoff` collects.
+Release 1.3 changes no function and no partition. Later commits change
+documents and records only. Release 1.4, which adds spare cells at every
+level, is in progress and has not landed, and its figures will be added when
+its clean build runs. What each release changed, its commit and its sign-off
+are in [`doc/releases.rst`](doc/releases.rst), with the known weaknesses.
 
 ## Targets and results
 
-Every figure is from one clean `make signoff`, run with `make -j2 signoff
-SIGNOFF_ARGS=--release` in a fresh clone at commit 44fca09 on 26
-December 2026 (120 minutes), and each names the run record that
-explains it; the runs are in `runs/README.rst`. Timing is sign-off's:
-extracted parasitics, 5% OCV, the specification's uncertainty, setup at SS
-and hold at FF. The tile's figures are run T11, the weight-and-sum's W13,
-release 1.1's top P12, release 1.2's top E1 and release 1.3's top E4, which
-the clean build reproduced. The own checks ran on release 1.3's top.
+Each figure is from that build and names the run record that explains it (the
+runs are in `runs/README.rst`). Timing is sign-off's: extracted parasitics, 5%
+OCV, the specification's uncertainty, setup at SS and hold at FF. The tile's
+figures are run T11, the weight-and-sum's W13, release 1.1's top P12, release
+1.2's top E1 and release 1.3's top E4, which the clean build reproduced. The
+own checks ran on release 1.3's top.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -78,119 +64,23 @@ the clean build reproduced. The own checks ran on release 1.3's top.
 
 ## Status
 
-Closed:
+Closed, with the details of each release in `doc/releases.rst`:
 
-- Specification (`doc/spec.rst`, `doc/interface.rst`), review table
-  (`doc/design_review.rst`, every serious row with the run that covers it,
-  rows R1 to R19, S1 to S5, for the clock distribution of release 1.1 C1 to
-  C4, D1 to D6 and E1 to E4, for release 1.2 G1 to G5, H1 to H7 and J1 to
-  J10, and for release 1.3 K1 to K3),
-  integration notes (`doc/integration.rst`),
-  partition budgets (`doc/budgets.rst`) and the floorplan note with the pin
-  order (`doc/floorplan.rst`); the tables of the last two are generated from
-  the final layouts and the flat timing run.
-- Bit-exact reference model (`model/`, `make model`) of both interpolator
-  orders and of the memory self-test.
-- RTL of every unit at full size, frozen at commit 7727614, with one change
-  since for review row S5 (commits f36a08c and cf755b4, the self-test's mask
-  pass; specification, RTL freeze). The tile is parabolic (`runs/synthesis_mapping.rst`).
-- The outline fixed at RTL freeze, held by the locked limits and the
-  floorplan check.
-- The self-test's rerun without a reset, as a functional ECO on the routed
-  top: the patch of the controller, model, vectors and bench (`eco/`), the
-  scripted stage (`flow/eco_top.tcl`), its own sign-off configuration with
-  the frozen table and goals from the patch's size, and two fault patches
-  for review rows H1 and H2 that the rerun bench run must catch.
-- The boundary budget derived from the built design, with the level figures
-  failing when a measured part exceeds its budget, over func, mbist and
-  shift, with a hold minimum for each path (review rows E1, G1, H5, H7, K2
-  and K3).
-- The timing ECO of release 1.3 on release 1.2's routed top: the stage
-  (`flow/eco_timing.tcl`, three rounds), the pad list that the level figures
-  wrote (`eco/hold_pads.csv`), its own sign-off configuration with the frozen
-  table against release 1.2's top and goals from its plan, and the transition
-  check in flat timing that failed on release 1.2's top (review row K1). The
-  placement into fillers' sites and the fill are one file
-  (`flow/eco_cells.tcl`) for both ECOs, and release 1.2's ECO rebuilt with it
-  gives its DEF byte for byte.
-- Self-checking bench with 11 runs against the model (12 in the ECOs'
-  configurations, with the rerun run), coverage and mutants at
-  every level, three memory faults that the mbist run must catch, the
-  four-state reset simulation with its deliberate fault, and SBY proofs for
-  every mutant that survives the draw (`make proofs`, about 6 minutes, the
-  invalid-sample proof split so that it takes seconds).
-- The tile's macro clocks on an early branch, which gives the functional macro
-  paths 40 ps of setup and hold at both corners.
-- The top's clock distribution, balanced by structure and trimmed on the
-  routed top, with the boundary skew within 30 ps at both corners.
-- Whole sign-off runs that pass with the release bars at all three levels and
-  in both ECOs' configurations, recorded in `runs/signoff.csv` from the
-  release build, and the hand-off views (`make handoff`).
-- The project's own checks on release 1.3's top (`make own-checks-eco2`):
-  scan shift through all 34 chains, flat timing with the partition input
-  edges, the level figures, the gate-level self-test of all levels linked
-  with the rerun cases (a reset in the middle of a rerun among them), the
-  reset simulation of the patched RTL with a rerun, the floorplan check with
-  the functional ECO's cells in the west region and the timing ECO's buffers
-  beside their pins, and the mutant proofs pass. Flat timing and the level
-  figures take sign-off's parasitics only from the sign-off run that judged
-  the database, and fail without one.
+- Specification, interface, review table (every serious row with the run that
+  covers it), integration notes, partition budgets and floorplan note, all in
+  `doc/`, the last two with tables generated from the final layouts and the
+  flat timing run.
+- The bit-exact reference model, the RTL of every unit at full size (frozen at
+  commit 7727614, one change since for review row S5) and the outline.
+- The bench, coverage, mutants and their proofs, and the reset simulation.
+- The top's clock distribution (release 1.1), the self-test's rerun without a
+  reset (release 1.2) and the timing ECO on the boundary nets (release 1.3).
+- Sign-off with the release bars at every level and in both ECOs'
+  configurations (`runs/signoff.csv`), the own checks and the hand-off views.
 
-Open: nothing stands in `signoff/pending`.
-
-Known weaknesses:
-
-- The boundary skew rose from 20.3 to 26.5 ps at SS with the timing ECO,
-  since the tiles' port registers are clocked 2.0 to 5.7 ps later; the
-  clock nets into the tiles kept their wires, and coupling to the new wires
-  in the row channel is the inferred cause, not proved
-  (`runs/dbf_top_eco2.rst`). The top's part of top-launched paths is judged
-  at SS only (row J7), and the partition ports still ask for no minimum
-  delay (row J5).
-- The hold pads were sized at one HB1xp67 each from the level figures'
-  shortfall; the shortest boundary path at FF now has 0.3 ps over its own
-  minimum, with +13.5 ps of flat hold slack at the worst path. The per-path
-  minimum takes the unshared clock as the hold check times it, about 2 ps
-  less than the late arrivals that the reserve uses.
-- The timing ECO's repeaters stand on the straight line from driver to pin,
-  so one chain round tile 0 has a longer segment than planned (239.7 ps at a
-  repeater's input, below the kit's 320 ps). The goals' 9 rerouted
-  neighbours come from the trial run E3, not from the plan alone.
-- The functional ECO's logic is brought in as the change at each register's
-  D pin, not as the resynthesized cones; sign-off's equivalence proves it
-  against the patched RTL's synthesis. The gate-level rerun cases run
-  without SDF, and no gate-level simulation with SDF ran on release 1.3's
-  netlist.
-- The planned drop over the weight-and-sum is not built: the global router
-  gives no capacity across a hardened partition on any layer, and the trunk
-  runs round the block (`runs/clock_distribution.rst`). The clock network's
-  power therefore rose from 1.69 to 1.97 mW.
-- The weight-and-sum's port registers spread from -3.7 to +14.5 ps about its
-  mean at SS; five attempts in its tree stage did not narrow that, so the top
-  balances to the middle of the port registers instead (runs W14a to W14e).
-- The partitions close with small margins: the tile +1.0 ps of setup and +3.0
-  ps of hold, the weight-and-sum +6.6 ps and +1.3 ps. All are port paths,
-  limited by the 150 ps that each partition keeps of a boundary path against
-  the spread of its port registers' clocks (`runs/closure_rebuild.rst`).
-- The IR run with the self-test's activity is a separate run of sign-off's
-  power and drop (`runs/ir_mbist.rst`), not part of `make signoff`. To run
-  it after `make signoff`, write for each level a small configuration that
-  includes the level's own (`include = "signoff/dbf_tile.toml"`, the same
-  `name`) and sets `[power] workload = "test=mbist"`, and run `signoff run`
-  on it with `--only power,ir` and an `--out` folder of its own. At the top
-  it also sets `macro_mw.dbf_tile` and `macro_mw.dbf_wsum` to the
-  partitions' self-test power, as the record shows.
-- The macro inputs' hold at FF (+43.9 ps) rests on the macro's typical-only
-  view, as the 40 ps margin intends.
-- The gate-level self-test runs in Verilator without delays; with SDF in
-  Icarus the kit's timing checks are not supported, so no setup or hold check
-  runs there (`runs/checks_mbist_gate.rst`).
-- The bench's mask-fault runs compare beam edges but not beam values, since a
-  stuck mask pin corrupts the history that the beam is computed from.
-- The mutant proofs start from zero states and rest on three readings of the
-  RTL that are not proved (`runs/mutant_survivors.rst`).
-- The Liberty hand-off models carry timing only, since OpenSTA writes no power
-  into them.
+Open: nothing stands in `signoff/pending`. The known weaknesses, chiefly the
+partitions' small port margins and the boundary skew's rise to 26.5 ps at SS
+with the timing ECO, are listed in `doc/releases.rst`.
 
 ## Using it
 
@@ -208,51 +98,43 @@ The test command is
 It runs the model's checks, regenerates the bench vectors and compares them
 with `tests/cases/`, runs the four-state reset simulation, runs `signoff`
 (lock, design, bench, coverage, mutants, and faults at the top) at every
-level, makes the functional ECO's patched copy and runs lock, design and
-bench in both ECOs' configurations, takes the tile through placement with `signoff run --early` on it and
-on the synthesized netlists of the other levels, and holds the placed tile
-and the flow's settings to the floorplan targets.
+level, makes the functional ECO's patched copy and runs lock, design and bench
+in both ECOs' configurations, takes the tile through placement with `signoff
+run --early` on it and on the synthesized netlists of the other levels, and
+holds the placed tile and the flow's settings to the floorplan targets.
 
-`make signoff` builds both partitions from a clean checkout to GDS, runs
-`signoff` on each, builds the top on views that read the partitions'
-sign-off parasitics, runs `signoff` on the top, then applies the functional ECO's patch
-to a copy (`make eco-src`), synthesizes it, makes the functional ECO on the
-routed top (`make gds-dbf_top_eco`), runs `signoff` on its configuration,
-makes the timing ECO on that top from sign-off's extraction of it (`make
-gds-dbf_top_eco2`) and runs `signoff` on its configuration, then the
-project's own checks on release 1.3's top (`make own-checks-eco2`: scan
-shift, flat timing, level figures, reset simulation, floorplan, the
-gate-level self-test with its reruns and the mutant proofs), and fails at the
-end if any of them failed. For a release build, give it
-`SIGNOFF_ARGS=--release`. `make own-checks-eco` checks release
-1.2's top and `make own-checks` release 1.1's. The partitions are built on 8 threads
-and the top on 6 (`FLOW_THREADS`, `TOP_THREADS`); the results repeat exactly
-at those counts.
+`make signoff` builds and signs off both partitions from a clean checkout to
+GDS, then the top on views that read the partitions' sign-off parasitics. It
+applies the functional ECO's patch to a copy and synthesizes it (`make
+eco-src`), makes the functional ECO on the routed top (`make gds-dbf_top_eco`)
+and the timing ECO on that top from sign-off's extraction of it (`make
+gds-dbf_top_eco2`), and signs off each in its own configuration. It then runs
+the own checks on release 1.3's top (`make own-checks-eco2`) and fails at the
+end if any step failed. A release build takes `SIGNOFF_ARGS=--release`. `make
+own-checks-eco` checks release 1.2's top and `make own-checks` release 1.1's.
+The partitions are built on 8 threads and the top on 6 (`FLOW_THREADS`,
+`TOP_THREADS`), and the results repeat exactly at those counts.
 
-`make handoff`, after `make signoff`, collects the views for chip integration
-in `build/handoff` (integration notes, Hand-off views) from the signed-off
-databases where they stand, and stops if one is missing or is not the one
-that sign-off judged. The top is release 1.3's (`HANDOFF_TOP=dbf_top_eco`
-gives release 1.2's and `HANDOFF_TOP=dbf_top` release 1.1's). For each level it gives GDS, LEF, the final netlist,
-Liberty timing models and sign-off SPEF at SS, TT and FF, and SDC for func,
-mbist and shift. The Liberty models carry timing only; OpenSTA's
-`write_timing_model` writes no power. On the clean build at 44fca09 it
-wrote all 36 files in 2.3 minutes, with release 1.3's top.
+`make handoff`, after `make signoff`, collects the signed-off views of every
+level into `build/handoff` (integration notes, Hand-off views), with release
+1.3's top (`HANDOFF_TOP=dbf_top_eco` gives release 1.2's and
+`HANDOFF_TOP=dbf_top` release 1.1's).
 
-Other targets: `make model`, `make cases`, `make proofs`, `make mbist-gate`,
+Other targets: `make model`, `make cases`, `make proofs` (about 6 minutes,
+the invalid-sample proof split so that it takes seconds), `make mbist-gate`,
 `make flat-timing`, `make level-figures`, `make floorplan-note` and `make
 budget-tables` (the generated tables of the floorplan note and the partition
-budgets), `make overview-image`, `make route-clock-image` (the top's routed clock
-nets), `make eco-image` (the functional ECO's cells in the west region),
-`make eco2-image` (the timing ECO's buffers and pads), `make eco-src`, `make
-final-dbf_top_eco`, `make final-dbf_top_eco2`, `make place-dbf_tile` (and `synth-`,
-`floorplan-`, `pdn-` for each level), and `make place-dbf_top`, which builds
-the partitions first.
+budgets), the pictures `make overview-image`, `make route-clock-image` (the
+top's routed clock nets), `make eco-image` (the functional ECO's cells in the
+west region) and `make eco2-image` (the timing ECO's buffers and pads), `make
+eco-src`, `make final-dbf_top_eco`, `make final-dbf_top_eco2`, `make
+place-dbf_tile` (and `synth-`, `floorplan-`, `pdn-` for each level), and `make
+place-dbf_top`, which builds the partitions first.
 
 | Folder | Contents |
 |---|---|
 | `eco/` | the functional ECO's patch of the RTL, model, vectors and bench, and the timing ECO's list of hold pads |
-| `doc/` | specification, interface, review table, integration notes, partition budgets, floorplan note |
+| `doc/` | specification, interface, review table, integration notes, partition budgets, floorplan note, releases |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | top-level bench and the history macro model |
 | `model/` | reference model and its checks |
