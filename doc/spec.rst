@@ -634,6 +634,86 @@ With these sizes the weight-and-sum spans 80 to 280 um, so the ``y_``
 groups of T0 and T3 lie only partly under its west and east ends. Those two
 lanes take a short jog in the channel, well inside their budget.
 
+Spare cells
+-----------
+
+From release 1.4 every level carries clusters of spare cells, so that a fault
+found late can be fixed by changing metal layers only. They are added as a
+base-layer ECO on each level's released routed database (the tile's run T11,
+the weight-and-sum's run W13 and release 1.3's top), and the top with spares
+is built on the partitions with spares. Every copy of the tile carries the
+same spares, so a fix in the tile applies to all four copies.
+
+A cluster holds 13 LVT spares and the tie cells of the rows it uses:
+
+=================  =====  ==================================================
+Cell               Count  Typical use
+=================  =====  ==================================================
+``SDFHx1``         2      a register (the design's scan flop), stitched into
+                          its level's chain by metal
+``NAND2xp5``       2      small functions
+``NOR2xp33``       2      small functions
+``AOI22xp5``       1      two-level functions
+``OAI22xp5``       1      two-level functions
+``AO22x1``         1      a 2:1 select, with an inverter
+``XOR2xp5``        1      compare and parity
+``INVx2``          2
+``BUFx4``          1      a repeater, or the edge into a partition pin
+``TIELOx1``        a row  ties the inputs of the spares in its row
+=================  =====  ==================================================
+
+The clusters stand on a grid over each level's registers. The stage takes
+the bounding box of the level's flops, divides it into as many columns and
+rows as keep the pitch at most 20.5 um, and gives every grid cell that holds
+flops one cluster. The cluster's point is the middle of those flops' spread
+along both diagonals, which is the point nearest to the farthest of them in
+Manhattan distance. The limit is that every register lies within 20 um of a
+cluster's centre (the middle of the cluster's cells), and the level figures
+fail over it. With the released databases this gives 16 clusters in the tile
+(a 4 by 4 grid), 24 in the weight-and-sum (12 by 2) and 27 in the top (the
+cells of a 16 by 3 grid that hold registers), 118 with the tile counted four
+times.
+
+The spares take the sites of fillers, nearest first to the cluster's point,
+in the rows within a reach of its row: four rows either side in the tile and
+the top, and eight in the weight-and-sum, where free runs as wide as a scan
+flop are rare. Only fillers under which at least two M2 tracks are clear for
+a via are offered, since the spares' pins are reached from M2 and released
+wires may pass over the fillers. No placed cell moves.
+
+Spares are named ``spare_NN_KIND_I`` (``spare_07_sdfh_1``, for example), the
+tie cells ``spare_NN_tielo_R`` and their nets ``spare_NN_low_R``, with NN
+the cluster and R the row within it. Every spare input is tied low by the tie
+cell of its row, and every output is left open. The spare flops have their
+clock, data, scan input and scan enable tied, so they are no clock sinks and
+in no chain until a fix connects them. The scan shift simulation and the
+floorplan check set apart the ``spare_*`` flops whose clock, scan input and
+scan enable are tied, report how many there are, and still fail on any other
+flop outside a chain. Spares and tie cells are marked dont_touch, so that
+later repair leaves them alone; a fix clears dont_touch on the spares that it
+uses and sets it again, since OpenROAD refuses to connect a pin of a
+dont_touch instance. Spares serve no function yet, so the level figures count
+them apart and the cell target is judged on the function's cells.
+
+The tie nets are the only new wiring, on M2 and M3. The detailed router on a
+routed database rips up and reroutes neighbouring nets, so the tie nets are
+routed in a scratch session from the DEF in which every other net is held as
+special wiring with its exact shapes, and their wiring is copied into the
+database. Where the router leaves a violation, the spares on that tie net are
+placed again away from the site and the routing is repeated, at most four
+times. No released net changes its wire. Sign-off counts a new net as
+rerouted, so each configuration's goal allows the tie nets alone, and the
+floorplan check compares every released net's wire with the released
+database.
+
+A later fix that clocks a spare flop adds its clock pin and wire (about 1.2
+to 2 fF) to a clock leaf, which delays every sink on that leaf by about 0.8
+to 2.6 ps at SS. It may use only a leaf whose sinks keep at least 5 ps of
+setup and hold slack at SS and FF, and the level is signed off again. The
+spare flops are not clocked now, because that would change the partitions'
+released trees, whose port paths close at +1.0 ps (tile setup) and +1.3 ps
+(weight-and-sum hold).
+
 Timing budgets
 --------------
 
