@@ -731,3 +731,86 @@ requirements, the plan and the released design's records.
        partition input pin has an edge in at least one mode (``scan_en`` in
        shift only).
      - level figures and flat timing in all three modes
+
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.3 carries no spare cells, so a functional fix would need new base
+layers. The plan to add clusters of spares at every level as a base-layer ECO
+on the released routed databases (specification, Spare cells) was read by
+one reviewer with the requirements, the plan, the released design's records
+and scripts, and sign-off's documentation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix (or reason for none)
+     - Covered by
+   * - L1
+     - Signals route on M2 to M6 and M2 carries the followpin rails, so a
+       cluster spread over several rows needs M3 for its tie net. The
+       detailed router on a routed database rips up neighbours (nine in
+       release 1.3's ECO, one a clock leaf). About 18 clusters in the row
+       channel could repeat that against 3.5 ps left under the 30 ps skew
+       limit, +1.0 ps tile setup, +1.3 ps weight-and-sum hold and 0.3 ps
+       over the hold minimum at ``m_beam_tdata[33]``.
+     - serious
+     - A tie cell in each row that a cluster uses. The tie nets are routed
+       on M2 to M4 (M4 as well, since trial routing on M2 and M3 left
+       violations in the tile's crowded rows) in a scratch session from the DEF with every other net held as
+       special wiring, and spliced into the database; spares go only where
+       two M2 tracks are clear, and a tie net left with a violation has its
+       spares placed again. Sign-off counts new nets as rerouted, so the
+       goal allows the tie nets alone, and the floorplan check compares
+       every released net's wire with the released database.
+     - each spare configuration's frozen table and goals, the floorplan
+       check's wire comparison, flat timing and level figures on the top
+       with spares
+   * - L2
+     - The scan shift simulation counts every SDF* instance as a scan flop
+       and fails on flops in no chain, and the floorplan check fails on any
+       SDFH outside a chain, so at least 216 spare flops would fail both.
+     - serious
+     - Both checks set apart the ``spare_*`` flops whose clock, scan input
+       and scan enable are tied, report their count, and still fail on any
+       other flop outside a chain.
+     - scan shift and floorplan check on the top with spares, each seen
+       failing on a copy with one such flop untied
+   * - L3
+     - A later fix that clocks a spare flop adds 1.2 to 2 fF to a leaf
+       (1.32 ps/fF behind a BUFx4 at SS, 0.67 ps/fF behind a BUFx8), so
+       every sink on the leaf moves 0.8 to 2.6 ps, more than the tile's
+       +1.0 ps setup or the weight-and-sum's +1.3 ps hold on port paths.
+     - moderate
+     - The spare flops stay unclocked. A later fix may use only a leaf whose
+       sinks keep 5 ps of setup and hold slack at SS and FF, and is signed
+       off again.
+     - the specification's rule; the later fix's sign-off
+   * - L4
+     - One cluster for each 20 um stretch of a 61.5 by 36.4 um top region
+       leaves its corners 28.5 um from a cluster.
+     - moderate
+     - The grid is laid over the level's registers with a pitch of at most
+       20.5 um, and each grid cell that holds registers gets a cluster at
+       the point nearest to its farthest register. The top gets 27 clusters
+       (not the 32 counted for whole regions, since the west region's
+       registers sit in one corner), the tile 16 and the weight-and-sum 24.
+     - level figures: spare count and the largest distance from a register
+       to its nearest cluster, failing over 20 um, at every level
+   * - L5
+     - Sign-off's frozen clock tree lists every cell with a connected clock
+       pin, tied low too, so each spare flop shows as an added sink.
+     - moderate
+     - ``except = ["spare_*"]`` with its reason in each spare configuration.
+     - frozen in each spare configuration
+   * - L6
+     - OpenROAD refuses to connect or disconnect a pin of a dont_touch
+       instance, so a later fix stops at the first spare that it rewires.
+     - minor
+     - The specification says that a fix clears dont_touch on the spares
+       that it uses and sets it again.
+     - the later fix's script

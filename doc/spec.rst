@@ -650,7 +650,8 @@ A cluster holds 13 LVT spares and the tie cells of the rows it uses:
 Cell               Count  Typical use
 =================  =====  ==================================================
 ``SDFHx1``         2      a register (the design's scan flop), stitched into
-                          its level's chain by metal
+                          its level's chain by metal (``DFFHQNx1`` in the
+                          weight-and-sum)
 ``NAND2xp5``       2      small functions
 ``NOR2xp33``       2      small functions
 ``AOI22xp5``       1      two-level functions
@@ -664,28 +665,38 @@ Cell               Count  Typical use
 
 The clusters stand on a grid over each level's registers. The stage takes
 the bounding box of the level's flops, divides it into as many columns and
-rows as keep the pitch at most 20.5 um, and gives every grid cell that holds
-flops one cluster. The cluster's point is the middle of those flops' spread
-along both diagonals, which is the point nearest to the farthest of them in
-Manhattan distance. The limit is that every register lies within 20 um of a
-cluster's centre (the middle of the cluster's cells), and the level figures
-fail over it. With the released databases this gives 16 clusters in the tile
-(a 4 by 4 grid), 24 in the weight-and-sum (12 by 2) and 27 in the top (the
-cells of a 16 by 3 grid that hold registers), 118 with the tile counted four
-times.
+rows as keep the pitch within a limit (20.5 um in the tile and the top, 15.5
+um in the weight-and-sum, whose clusters spread wider), and gives every grid
+cell that holds flops one cluster. The cluster's point is the middle of those
+flops' spread along both diagonals, which is the point nearest to the
+farthest of them in Manhattan distance. The limit is that every register lies
+within 20 um of a cluster's centre (the middle of the cluster's cells), and
+the level figures fail over it. With the released databases this gives 16
+clusters in the tile (a 4 by 4 grid), 44 in the weight-and-sum (15 by 3) and
+27 in the top (the cells of a 16 by 3 grid that hold registers).
 
-The spares take the sites of fillers, nearest first to the cluster's point,
-in the rows within a reach of its row: four rows either side in the tile and
-the top, and eight in the weight-and-sum, where free runs as wide as a scan
-flop are rare. Only fillers under which at least two M2 tracks are clear for
-a via are offered, since the spares' pins are reached from M2 and released
-wires may pass over the fillers. No placed cell moves.
+The spares take the sites of fillers. The two spare flops go first, because
+their own M2 shapes cover most of the cell's M2 tracks and must stay clear
+of the released wires by the layer's end-of-line spacing (31 nm). They take
+the site, within 40 rows of the cluster's point (120 in the weight-and-sum),
+that is nearest to the farthest register of the grid cell. The other spares
+gather round the flops in the rows within a reach of their row (four rows
+either side in the tile and the top, twelve in the weight-and-sum), nearest
+first, on fillers under which at least two M2 tracks (one in the
+weight-and-sum) are clear for a via, since their pins are reached from M2. No
+placed cell moves.
+
+The weight-and-sum has only about 16 sites in all with the five clear M2
+tracks that ``SDFHx1`` needs, so its spare flops are ``DFFHQNx1``, whose M2
+takes two tracks. A fix that uses one there has a register outside the scan
+chains, unless it adds a select in front from the cluster's ``AO22x1``.
 
 Spares are named ``spare_NN_KIND_I`` (``spare_07_sdfh_1``, for example), the
 tie cells ``spare_NN_tielo_R`` and their nets ``spare_NN_low_R``, with NN
 the cluster and R the row within it. Every spare input is tied low by the tie
 cell of its row, and every output is left open. The spare flops have their
-clock, data, scan input and scan enable tied, so they are no clock sinks and
+clock, data, scan input and scan enable tied (clock and data on a
+``DFFHQNx1``), so they are no clock sinks and
 in no chain until a fix connects them. The scan shift simulation and the
 floorplan check set apart the ``spare_*`` flops whose clock, scan input and
 scan enable are tied, report how many there are, and still fail on any other
@@ -695,13 +706,18 @@ uses and sets it again, since OpenROAD refuses to connect a pin of a
 dont_touch instance. Spares serve no function yet, so the level figures count
 them apart and the cell target is judged on the function's cells.
 
-The tie nets are the only new wiring, on M2 and M3. The detailed router on a
+The tie nets are the only new wiring, on M2 to M4. The plan named M2 and
+M3, but in trial routing of the tile the tie nets were left with one to three
+violations after three passes on M2 and M3 against none after two attempts
+with M4 (horizontal, above the held M2 wires) as well. The detailed router on a
 routed database rips up and reroutes neighbouring nets, so the tie nets are
 routed in a scratch session from the DEF in which every other net is held as
-special wiring with its exact shapes, and their wiring is copied into the
-database. Where the router leaves a violation, the spares on that tie net are
-placed again away from the site and the routing is repeated, at most four
-times. No released net changes its wire. Sign-off counts a new net as
+special wiring with its exact shapes (its vias' metal as wires too), and
+their wiring is copied into the database. The router keeps no corner spacing to held wires, so the spliced
+database is checked once more with the detailed router's rule check, in
+which every net is a plain one. Where the router or that check leaves a
+violation at a spare or a tie net, the spares involved are placed again away
+from the site and the stage is repeated, at most six times. The goal is that no released net changes its wire. Sign-off counts a new net as
 rerouted, so each configuration's goal allows the tie nets alone, and the
 floorplan check compares every released net's wire with the released
 database.

@@ -20,7 +20,11 @@ TOP_PARTITIONS = dbf_tile dbf_wsum
 # With TOP_BUILD_PARTITIONS = 0 the partitions' databases are taken as they
 # stand, and make does not run their flow.
 TOP_BUILD_PARTITIONS ?= 1
-abstract_source = $(FLOW_BUILD)/$(1)/$(ABSTRACT_SOURCE).odb
+
+# ABSTRACT_SUFFIX=_spare takes the partitions with spare cells and their
+# sign-off parasitics (with ABSTRACT_BUILD set to a folder of their own)
+ABSTRACT_SUFFIX ?=
+abstract_source = $(FLOW_BUILD)/$(1)$(ABSTRACT_SUFFIX)/$(ABSTRACT_SOURCE).odb
 abstract_prerequisite = $(if $(filter 1,$(TOP_BUILD_PARTITIONS)),$(call abstract_source,$(1)))
 abstract_views = $(ABSTRACT_BUILD)/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(ABSTRACT_BUILD)/$(1)_$(corner).lib $(ABSTRACT_BUILD)/$(1)_$(corner).latency)
 TOP_VIEWS = $(foreach partition,$(TOP_PARTITIONS),$(call abstract_views,$(partition)))
@@ -71,13 +75,13 @@ endef
 # Partition abstracts, one corner a session
 define abstract_rules
 $(ABSTRACT_BUILD)/$(1).sig: FORCE $(call abstract_prerequisite,$(1))
-	$$(call top_signature,$(ABSTRACT_BUILD),$(1),$(call abstract_source,$(1)) $(wildcard $(ABSTRACT_PARASITICS)/$(1)/parasitics/*.spef) flow/top_abstract.tcl constraints/$(1).sdc,$(ABSTRACT_CORNERS))
+	$$(call top_signature,$(ABSTRACT_BUILD),$(1),$(call abstract_source,$(1)) $(wildcard $(ABSTRACT_PARASITICS)/$(1)$(ABSTRACT_SUFFIX)/parasitics/*.spef) flow/top_abstract.tcl constraints/$(1).sdc,$(ABSTRACT_CORNERS))
 
 $(call abstract_views,$(1)) &: $(ABSTRACT_BUILD)/$(1).sig
 	@for corner in $(ABSTRACT_CORNERS); do \
 	  echo "flow: $(1) abstract, corner $$$$corner"; \
 	  cd $(CURDIR) && DESIGN=$(1) CORNER=$$$$corner ODB=$(call abstract_source,$(1)) SDC=constraints/$(1).sdc \
-	    PARASITICS=$(ABSTRACT_PARASITICS)/$(1)/parasitics/$$$$corner.spef \
+	    PARASITICS=$(ABSTRACT_PARASITICS)/$(1)$(ABSTRACT_SUFFIX)/parasitics/$$$$corner.spef \
 	    ABSTRACT_DIR=$(ABSTRACT_BUILD) FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD) -no_init -no_splash -threads $(TOP_THREADS) -exit flow/top_abstract.tcl \
 	    > $(ABSTRACT_BUILD)/logs/$(1)_$$$$corner.log 2>&1 || { tail -n 30 $(ABSTRACT_BUILD)/logs/$(1)_$$$$corner.log; exit 1; }; \
@@ -176,13 +180,14 @@ TOP_GDS_EMPTY = fakeregfile_.*
 $(TOP_BUILD)/6_final.gds.sig: FORCE | $(TOP_BUILD)/6_final.def
 	$(call top_signature,$(TOP_BUILD),6_final.gds,$(TOP_BUILD)/6_final.def $(TOP_PARTITION_GDS) flow/top_gds.py,$(TOP_CELL_GDS) $(TOP_GDS_EMPTY))
 
-# GDS of a top database: $(1) its build folder
+# GDS of a top database: $(1) its build folder, and optionally $(2) the
+# partitions' layouts and $(3) the folder of their abstracts
 define top_gds
 @echo "flow: $(notdir $(1)) gds"
 @cd $(CURDIR) && klayout -zz -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(foreach partition,$(TOP_PARTITIONS),$(CURDIR)/$(ABSTRACT_BUILD)/$(partition).lef)" \
+  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(foreach tag,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(foreach partition,$(TOP_PARTITIONS),$(CURDIR)/$(or $(3),$(ABSTRACT_BUILD))/$(partition).lef)" \
   -rd def_file=$(1)/6_final.def -rd design=dbf_top -rd cells="$(TOP_CELL_GDS)" \
-  -rd blocks="$(TOP_PARTITION_GDS)" -rd allow_empty='$(TOP_GDS_EMPTY)' -rd out=$(1)/6_final.tmp.gds \
+  -rd blocks="$(or $(2),$(TOP_PARTITION_GDS))" -rd allow_empty='$(TOP_GDS_EMPTY)' -rd out=$(1)/6_final.tmp.gds \
   -r flow/top_gds.py > $(1)/logs/6_gds.log 2>&1 || { tail -n 30 $(1)/logs/6_gds.log; exit 1; }
 @mv $(1)/6_final.tmp.gds $(1)/6_final.gds
 @grep -h "^gds:" $(1)/logs/6_gds.log || true
@@ -253,17 +258,21 @@ HANDOFF_MODES = func mbist shift
 HANDOFF_SIGNOFF = $(ABSTRACT_PARASITICS)
 HANDOFF_THREADS ?= 2
 
-# The top that is handed off: its build and sign-off folders. From release 1.3
-# it is the top with the timing ECO; HANDOFF_TOP=dbf_top_eco gives release 1.2
-# and HANDOFF_TOP=dbf_top release 1.1.
-HANDOFF_TOP ?= dbf_top_eco2
-handoff_dir = $(if $(filter dbf_top,$(1)),$(HANDOFF_TOP),$(1))
+# The levels that are handed off: their build and sign-off folders. From
+# release 1.4 they are the levels with spare cells; HANDOFF_TOP=dbf_top_eco2
+# HANDOFF_SUFFIX= HANDOFF_ABSTRACT=build/flow/abstract gives release 1.3,
+# with HANDOFF_TOP=dbf_top_eco release 1.2 and with HANDOFF_TOP=dbf_top
+# release 1.1.
+HANDOFF_TOP ?= dbf_top_spare
+HANDOFF_SUFFIX ?= _spare
+HANDOFF_ABSTRACT ?= $(FLOW_BUILD)/abstract_spare
+handoff_dir = $(if $(filter dbf_top,$(1)),$(HANDOFF_TOP),$(1)$(HANDOFF_SUFFIX))
 
 handoff_spef = $(HANDOFF_SIGNOFF)/$(call handoff_dir,$(1))/parasitics/$(2).spef
 handoff_inputs = $(foreach kind,odb gds v,$(FLOW_BUILD)/$(call handoff_dir,$(1))/6_final.$(kind)) constraints/$(1).sdc \
   $(HANDOFF_SIGNOFF)/$(call handoff_dir,$(1))/report.json $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner)))
-HANDOFF_VIEWS = $(foreach partition,$(TOP_PARTITIONS),$(ABSTRACT_BUILD)/$(partition).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),$(ABSTRACT_BUILD)/$(partition)_$(corner).lib))
+HANDOFF_VIEWS = $(foreach partition,$(TOP_PARTITIONS),$(HANDOFF_ABSTRACT)/$(partition).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ABSTRACT)/$(partition)_$(corner).lib))
 HANDOFF_INPUTS = $(foreach level,$(HANDOFF_LEVELS),$(call handoff_inputs,$(level))) $(HANDOFF_VIEWS)
 HANDOFF_OUTPUTS = $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib $(level)_$(corner).spef) \
@@ -273,12 +282,12 @@ HANDOFF_OUTPUTS = $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(
 # top's run judged the partitions' GDS and views as well.
 handoff_judged = $(FLOW_BUILD)/$(call handoff_dir,$(1))/6_final.odb $(FLOW_BUILD)/$(call handoff_dir,$(1))/6_final.gds constraints/$(1).sdc
 HANDOFF_JUDGED = $(foreach level,$(HANDOFF_LEVELS),$(foreach file,$(call handoff_judged,$(level)),$(call handoff_dir,$(level)):$(file))) \
-  $(foreach file,$(TOP_PARTITION_GDS) $(HANDOFF_VIEWS),$(HANDOFF_TOP):$(file))
+  $(foreach file,$(foreach partition,$(TOP_PARTITIONS),$(FLOW_BUILD)/$(call handoff_dir,$(partition))/6_final.gds) $(HANDOFF_VIEWS),$(HANDOFF_TOP):$(file))
 
 # One OpenROAD session of flow/handoff.tcl: $(1) level, $(2) corner, $(3) log
 # name, $(4) settings of its own
 handoff_openroad = cd $(CURDIR) && LEVEL=$(1) CORNER=$(2) ODB=$(FLOW_BUILD)/$(call handoff_dir,$(1))/6_final.odb SPEF=$(call handoff_spef,$(1),$(2)) \
-  HANDOFF_DIR=$(HANDOFF) ABSTRACT_DIR=$(ABSTRACT_BUILD) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(4) \
+  HANDOFF_DIR=$(HANDOFF) ABSTRACT_DIR=$(HANDOFF_ABSTRACT) PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) $(4) \
   $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl \
   > $(HANDOFF)/logs/$(3).log 2>&1 || { tail -n 30 $(HANDOFF)/logs/$(3).log; exit 1; }
 
@@ -300,7 +309,7 @@ handoff:
 	done
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
 	@for level in $(HANDOFF_LEVELS); do \
-	  dir=$$level; [ $$level = dbf_top ] && dir=$(HANDOFF_TOP); \
+	  dir=$$level$(HANDOFF_SUFFIX); [ $$level = dbf_top ] && dir=$(HANDOFF_TOP); \
 	  cp $(FLOW_BUILD)/$$dir/6_final.gds $(HANDOFF)/$$level.gds; \
 	  cp $(FLOW_BUILD)/$$dir/6_final.v $(HANDOFF)/$$level.v; \
 	  for corner in $(HANDOFF_CORNERS); do \
