@@ -42,11 +42,17 @@ if {[info exists ::env(CHECK_SLVT_DAMAGE)] && $::env(CHECK_SLVT_DAMAGE)} {
   puts "figures: damage $swapped cells swapped to SLVT"
 }
 
-# Cells without macros and physical-only cells, the SLVT share, and area over the core
+# Cells without macros and physical-only cells, the SLVT share, and area over the core.
+# Spare cells take area but are counted apart from the function's cells.
 set cells 0
 set slvt 0
 set area 0.0
 set partitions 0
+set spares 0
+set ties 0
+set misnamed 0
+set clusters [dict create]
+set registers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -58,15 +64,76 @@ foreach inst [$block getInsts] {
     incr partitions [expr {$name in {dbf_tile dbf_wsum}}]
     continue
   }
+  set box [$inst getBBox]
+  if {[string match spare_* [$inst getName]]} {
+    if {[string match TIELO* $name]} {
+      incr ties
+    } else {
+      incr spares
+    }
+    if {[regexp {^spare_(\d\d)_[a-z0-9]+_\d+$} [$inst getName] -> cluster]} {
+      dict lappend clusters $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      incr misnamed
+    }
+    continue
+  }
   incr cells
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt
+  }
+  if {[regexp {^(SDF|DFF)} $name]} {
+    lappend registers [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0}]]
   }
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "figures: %s cells %d slvt %d partitions %d cell_area_um2 %.1f core_um2 %.1f" \
   $design $cells $slvt $partitions $area $core_area]
+puts "figures: spares cells $spares ties $ties clusters [dict size $clusters] misnamed $misnamed"
+
+# Reach of the spares: each register to the nearest cluster centre, Manhattan,
+# with the centre at the middle of the bounding box of the cluster's cells
+set centres {}
+dict for {cluster boxes} $clusters {
+  set x0 [lindex $boxes 0 0]
+  set y0 [lindex $boxes 0 1]
+  set x1 [lindex $boxes 0 2]
+  set y1 [lindex $boxes 0 3]
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    set x0 [expr {min($x0, $bx0)}]
+    set y0 [expr {min($y0, $by0)}]
+    set x1 [expr {max($x1, $bx1)}]
+    set y1 [expr {max($y1, $by1)}]
+  }
+  lappend centres [list $cluster [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+if {[llength $centres] && [llength $registers]} {
+  set farthest -1.0
+  foreach register $registers {
+    lassign $register register_name x y
+    set nearest ""
+    foreach centre $centres {
+      lassign $centre cluster cx cy
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set nearest_cluster $cluster
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_register $register_name
+      set farthest_cluster $nearest_cluster
+    }
+  }
+  puts [format "figures: spare_reach registers %d distance_um %.2f from %s to cluster %s" [llength $registers] \
+    [expr {$farthest / $dbu}] $farthest_register $farthest_cluster]
+} else {
+  puts "figures: spare_reach registers [llength $registers] none"
+}
 
 if {!$timed} {
   exit

@@ -60,6 +60,12 @@ class Report:
 # A buffer that sharpens a partition pin's edge drives a stub of a few um at most
 EDGE_REACH = 5.0
 
+# Spare cells: a spare flop waits outside every chain with these pins tied low,
+# and the spares' tie nets are the only new nets of a spare cell change
+SPARE_PREFIX = "spare_"
+SPARE_TIED_PINS = ("CLK", "SE", "SI")
+SPARE_TIE_NET = re.compile(r"spare_\d+_low_\d+$")
+
 
 def plain(name):
     return name.replace("\\", "")
@@ -402,11 +408,31 @@ def forward(net, seen):
     return sinks, ports
 
 
+def tie_held(iterm):
+    net = iterm.getNet() if iterm is not None else None
+    if net is None or net.getBTerms():
+        return False
+    drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+    return len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("TIELO")
+
+
 def check_scan(report, level, settings, block):
     flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     plain_flops = [inst for inst in block.getInsts() if re.match(r"DFF", inst.getMaster().getName())]
+    spares = {inst.getName() for inst in flops if plain(inst.getName()).startswith(SPARE_PREFIX)}
+
+    # Spare flops without scan (the weight-and-sum's) wait with clock and data tied
+    plain_spares = [inst for inst in plain_flops if plain(inst.getName()).startswith(SPARE_PREFIX)]
+    plain_untied = [f"{plain(inst.getName())} ({' '.join(pin for pin in ('CLK', 'D') if not tie_held(inst.findITerm(pin)))} not tied)"
+                    for inst in plain_spares if not all(tie_held(inst.findITerm(pin)) for pin in ("CLK", "D"))]
+    plain_flops = [inst for inst in plain_flops if inst not in plain_spares]
+    if plain_spares:
+        report.item(level, "spare flops without scan", not plain_untied,
+                    f"{len(plain_spares)} spare flops without scan, CLK and D on tie cells"
+                    + (f", {len(plain_untied)} not tied, first {plain_untied[:3]}" if plain_untied else ""))
     report.item(level, "scan flops", not plain_flops,
-                f"{len(flops)} scan flops" + (f", {len(plain_flops)} flops without scan" if plain_flops else ""))
+                f"{len(flops)} scan flops, {len(spares)} of them spares"
+                + (f", {len(plain_flops)} flops without scan" if plain_flops else ""))
     setting = int(settings[level].get("SCAN_CHAINS", "0"))
     target = CHAINS[level]
     report.item(level, "chain setting", setting == target, f"SCAN_CHAINS {setting}, target {target}")
@@ -447,12 +473,117 @@ def check_scan(report, level, settings, block):
                 problems.append(f"chain {chain} stops at {plain(inst.getName())}")
                 break
         lengths.append(count)
-    outside = [plain(inst.getName()) for inst in flops if inst.getName() not in in_chain]
+    # Spare flops in no chain are set apart when their clock, scan input and scan enable are tied
+    set_apart = 0
+    untied = []
+    outside = []
+    for inst in flops:
+        if inst.getName() in in_chain:
+            continue
+        if inst.getName() in spares:
+            pins = [pin for pin in SPARE_TIED_PINS if not tie_held(inst.findITerm(pin))]
+            if not pins:
+                set_apart += 1
+                continue
+            untied.append(f"{plain(inst.getName())} ({' '.join(pins)} not tied)")
+        outside.append(plain(inst.getName()))
     longest = max(lengths) if lengths else 0
     report.item(level, "chains", not problems and not outside and longest <= CHAIN_LENGTH and len(lengths) == target,
                 f"{len(lengths)} chains of {min(lengths) if lengths else 0} to {longest} flops, at most {CHAIN_LENGTH}"
                 + (f", {problems[:3]}" if problems else "")
-                + (f", {len(outside)} flops in no chain" if outside else ""))
+                + (f", {len(outside)} flops in no chain, first {outside[:3]}" if outside else "")
+                + (f", of them spares not tied: {untied[:3]}" if untied else ""))
+    report.item(level, "spare flops", not untied,
+                f"{set_apart} spare flops in no chain with {', '.join(SPARE_TIED_PINS)} on tie cells"
+                + (f", {len(untied)} more not tied, first {untied[:3]}" if untied else ""))
+
+
+# Every released net keeps its wire when spare cells are added, and the only new
+# nets are the spares' tie nets. A wire is compared entry by entry as the
+# database stores it, with the layer, via, rule and terminal ids read as names,
+# since the wire decoder of the Python API cannot return a patch rectangle.
+WIRE_OPCODE_MASK = 0x1F
+WIRE_PATH, WIRE_RULE, WIRE_VIA, WIRE_TECH_VIA, WIRE_ITERM, WIRE_BTERM = 0, 3, 7, 8, 9, 10
+WIRE_BLOCK_RULE = 0x80
+
+
+def wire_names(block):
+    import odb
+    tech = block.getDb().getTech()
+    rules = {}
+    for ndr in list(tech.getNonDefaultRules()) + list(block.getNonDefaultRules()):
+        for layer in tech.getLayers():
+            rule = ndr.getLayerRule(layer)
+            if rule is not None:
+                rules[rule.isBlockRule(), rule.getId()] = f"{ndr.getName()}/{layer.getName()}"
+    layers = {layer.getId(): layer.getName() for layer in tech.getLayers()}
+    vias = {via.getId(): via.getName() for via in block.getVias()}
+    tech_vias = {via.getId(): via.getName() for via in tech.getVias()}
+
+    def iterm(number):
+        found = odb.dbITerm.getITerm(block, number)
+        return f"{found.getInst().getName()}/{found.getMTerm().getName()}"
+
+    return {
+        WIRE_PATH: lambda number, opcode: layers[number],
+        WIRE_RULE: lambda number, opcode: rules[bool(opcode & WIRE_BLOCK_RULE), number],
+        WIRE_VIA: lambda number, opcode: vias[number],
+        WIRE_TECH_VIA: lambda number, opcode: tech_vias[number],
+        WIRE_ITERM: lambda number, opcode: iterm(number),
+        WIRE_BTERM: lambda number, opcode: odb.dbBTerm.getBTerm(block, number).getName(),
+    }
+
+
+def wire_entries(wire, names):
+    entries = []
+    for index in range(wire.length()):
+        opcode = wire.getOpcode(index)
+        data = wire.getData(index)
+        name = names.get(opcode & WIRE_OPCODE_MASK)
+        entries.append((opcode, name(data, opcode) if name else data))
+    return entries
+
+
+def special_wiring(net):
+    shapes = []
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            via = (box.getTechVia() or box.getBlockVia()) if box.isVia() else None
+            shape = via.getName() if via is not None else box.getTechLayer().getName()
+            shapes.append((swire.getWireType(), shape, box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                           box.getWireShapeType()))
+    return sorted(shapes)
+
+
+def check_unchanged_wires(report, level, block, start, start_path):
+    names, start_names = wire_names(block), wire_names(start)
+    nets = {net.getName(): net for net in block.getNets()}
+    changed = []
+    missing = []
+    wired = special = 0
+    for old in start.getNets():
+        net = nets.pop(old.getName(), None)
+        if net is None:
+            missing.append(plain(old.getName()))
+            continue
+        wire, old_wire = net.getWire(), old.getWire()
+        wired += old_wire is not None
+        special += bool(old.getSWires())
+        if (wire is None) != (old_wire is None) or \
+                (wire is not None and wire_entries(wire, names) != wire_entries(old_wire, start_names)):
+            changed.append(plain(old.getName()))
+        elif special_wiring(net) != special_wiring(old):
+            changed.append(plain(old.getName()) + " (special wiring)")
+    ties = [net for name, net in nets.items() if SPARE_TIE_NET.match(plain(name))]
+    others = sorted(plain(name) for name, net in nets.items() if not SPARE_TIE_NET.match(plain(name)))
+    routed = sum(1 for net in ties if net.getWire() is not None or net.getSWires())
+    compared = len(start.getNets()) - len(missing)
+    report.item(level, "unchanged wires", not changed and not missing and not others,
+                f"{compared} released nets of {start_path} compared ({wired} with a wire, {special} with special "
+                f"wiring), {len(changed)} changed" + (f" ({changed[:3]})" if changed else "")
+                + f", {len(missing)} missing" + (f" ({missing[:3]})" if missing else "")
+                + f", {len(ties)} new spare tie nets ({routed} routed), {len(others)} other new nets"
+                + (f" ({others[:3]})" if others else ""))
 
 
 # The partitions' chains pass through the top from port to partition pin
@@ -659,6 +790,12 @@ def main():
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
                         help="override a make setting, as on make's command line")
     parser.add_argument("--top-database", help="top database to judge, in place of the placed one of the top's build")
+    parser.add_argument("--tile-database", help="tile database to judge, in place of the placed one of its build")
+    parser.add_argument("--wsum-database",
+                        help="weight-and-sum database to judge, in place of the placed one of its build")
+    parser.add_argument("--unchanged-wires", nargs=2, action="append", default=[], metavar=("LEVEL", "START_ODB"),
+                        help="every net of the level's database keeps its wire from the database that the change "
+                             "started from, and every new net is a spare tie net")
     parser.add_argument("--eco-cells", metavar="PREFIX", help="name prefix of an ECO's cells, which the west region holds")
     parser.add_argument("--edge-cells", metavar="PREFIX",
                         help="name prefix of the timing ECO's buffers, which stand beside the partition pins they drive")
@@ -670,11 +807,17 @@ def main():
     except (RuntimeError, OSError) as error:
         report.item("flow", "settings", False, str(error))
         return 1
+    starts = dict(arguments.unchanged_wires)
+    unknown = sorted(set(starts) - set(arguments.levels))
+    if unknown:
+        report.item("flow", "unchanged wires", False, f"levels {unknown} are not judged in this run")
+    chosen = {"dbf_tile": arguments.tile_database, "dbf_wsum": arguments.wsum_database,
+              "dbf_top": arguments.top_database}
     for level in arguments.levels:
         out = os.path.join(ROOT, settings[level]["OUT_DIR"])
         database = os.path.join(out, "4_place.odb")
-        if level == "dbf_top" and arguments.top_database:
-            database = os.path.join(ROOT, arguments.top_database)
+        if chosen[level]:
+            database = os.path.join(ROOT, chosen[level])
         print(f"check_floorplan: {level} database {os.path.relpath(database, ROOT)}")
         try:
             placed = open_block(database)
@@ -694,6 +837,9 @@ def main():
                     check_partition_chains(report, placed, *found)
             check_layers(report, level, layers[level], placed)
             check_scan(report, level, settings, placed)
+            if level in starts:
+                start = open_block(os.path.join(ROOT, starts[level]))
+                check_unchanged_wires(report, level, placed, start, starts[level])
         except Exception as error:
             report.item(level, "database", False, f"{type(error).__name__}: {error}")
     print(f"check_floorplan: {report.failures} failed")

@@ -47,6 +47,8 @@ HOLD_UNCERTAINTY = 8.0
 # Partition input transition at SS, clock pins aside; reported here and judged
 # by flat timing
 PIN_TRANSITION = 40.0
+# Every register within this Manhattan distance of a spare cluster's centre
+SPARE_REACH = 20.0
 
 NUMBER = r"(-?\d+(?:\.\d+)?)"
 LINES = {
@@ -59,6 +61,8 @@ LINES = {
     "fan_in": re.compile(r"figures: macro_fan_in cells (\d+) buffers (\d+)$"),
     "lead": re.compile(rf"figures: macro_clock corner (SS|FF) (?:pins (\d+) lead_ps {NUMBER} {NUMBER} "
                        rf"insertion_ps {NUMBER} {NUMBER}|none)$"),
+    "spares": re.compile(r"figures: spares cells (\d+) ties (\d+) clusters (\d+) misnamed (\d+)$"),
+    "reach": re.compile(rf"figures: spare_reach registers (\d+) (?:distance_um {NUMBER} from (\S+) to cluster (\d+)|none)$"),
     "damage": re.compile(r"figures: damage (\d+) cells swapped to SLVT$"),
     "threads": re.compile(r"\[INFO ORD-0030\] Using \d+ thread\(s\)\.$"),
     # One typical view of the macro serves both corners
@@ -636,6 +640,8 @@ def main():
                         help="swap every second logic cell of the level to SLVT, in the session's copy alone")
     parser.add_argument("--damage-top-parasitics", action="store_true",
                         help="time scratch copies of the top's parasitics with every resistance 40 times larger")
+    parser.add_argument("--spares", action="store_true",
+                        help="every level carries spare clusters, so a level without them fails the reach figure")
     parser.add_argument("--jobs", type=int, default=2, choices=(1, 2, 3), help="timing sessions in parallel")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool")
     options = parser.parse_args()
@@ -663,12 +669,36 @@ def main():
                                         options.clock, out, options.timeout, options.damage_slvt == level)
             problems += failed
             for key, matches in session.items():
-                found[key] += matches if key not in ("cells", "fan_in", "damage", "macros") or corner == "SS" else []
+                found[key] += matches if key not in ("cells", "spares", "reach", "fan_in", "damage", "macros") \
+                    or corner == "SS" else []
         for match in found["damage"]:
             print(f"level_figures: deliberate damage, {match.group(1)} cells of {level} swapped to SLVT in the session")
         levels[level] = found
 
-    # Cells, flavours and utilization
+    # Spare cells and their reach, apart from the function's cells
+    spares = {}
+    for level, found in levels.items():
+        if len(found["spares"]) != 1 or len(found["reach"]) != 1:
+            problems.append(f"{level}: {len(found['spares'])} spare count and {len(found['reach'])} spare reach lines, "
+                            f"expected one each")
+            continue
+        cells, ties, clusters, misnamed = (int(value) for value in found["spares"][0].groups())
+        spares[level] = (cells, ties, clusters)
+        report.measure(f"{level} spare cells", f"{cells} spares and {ties} tie cells in {clusters} clusters")
+        if misnamed:
+            problems.append(f"{level}: {misnamed} cells named spare_* without a cluster number, spare_NN_KIND_I")
+        registers, distance, register, cluster = found["reach"][0].groups()
+        name = f"{level} register to the nearest spare cluster centre"
+        target = f"at most {SPARE_REACH:.0f} um (Manhattan)"
+        if distance is not None:
+            report.figure(name, f"{float(distance):.1f} um, from {register} to cluster {cluster}, over {registers} "
+                          f"registers and {clusters} clusters", target, float(distance) <= SPARE_REACH)
+        elif options.spares:
+            report.figure(name, f"no spare clusters, {registers} registers", target, False)
+        else:
+            report.measure(name, f"no spare clusters, {registers} registers")
+
+    # Cells, flavours and utilization, on the function's cells
     counts = {}
     for level, found in levels.items():
         if len(found["cells"]) != 1:
@@ -694,6 +724,11 @@ def main():
                            for level in LEVELS)
         report.figure("placed cells", f"{total} ({parts})",
                       f"about {CELLS} (within {100 * CELLS_TOLERANCE:.0f}%)", abs(total - CELLS) <= CELLS_TOLERANCE * CELLS)
+        if len(spares) == len(LEVELS):
+            added, ties, clusters = (sum(COPIES[level] * spares[level][index] for level in LEVELS) for index in range(3))
+            report.measure("spare cells of all levels, the tile counted 4 times",
+                           f"{added} spares and {ties} tie cells in {clusters} clusters, "
+                           f"{100.0 * (added + ties) / total:.2f}% of the function's {total} cells")
 
     # Tile macros: functional paths, buffers in their fan-in and the clock lead
     tile = levels.get("dbf_tile")

@@ -27,6 +27,8 @@ CHAINS = 34
 MAX_LENGTH = 800
 PATTERN_MIN_BITS = 256
 PATTERN_MARGIN = 64
+SPARE_PREFIX = "spare_"
+SPARE_TIED_PINS = ("CLK", "SE", "SI")
 
 
 def chain_level(chain):
@@ -226,16 +228,22 @@ def liberty_files(cells):
 
 
 class Design:
-    """Hierarchical netlist with the loads of every net and the pin directions of every cell."""
+    """Hierarchical netlist with the loads and drivers of every net and the pin directions of every cell."""
 
     def __init__(self, modules, directions, top):
         self.modules = modules
         self.directions = directions
         self.top = top
+        self.drivers = {}
         for module in modules.values():
+            drivers = self.drivers.setdefault(module.name, {})
             for instance in module.instances:
                 for pin, bits in instance.pins.items():
-                    if self.pin_direction(instance, pin) != "input":
+                    direction = self.pin_direction(instance, pin)
+                    if direction == "output" and instance.cell not in self.modules:
+                        for bit in bits:
+                            drivers.setdefault(bit, []).append(instance)
+                    if direction != "input":
                         continue
                     for position, bit in enumerate(bits):
                         module.loads.setdefault(bit, []).append((instance, pin, position))
@@ -287,17 +295,64 @@ class Design:
                     reached.append(("flop", path + instance.name.lstrip("\\"), instance, parity, frames))
         return reached
 
-    def scan_flops(self, frames=None):
+    def scan_flops(self, frames=None, with_module=False):
         frames = frames or [(self.top, None, "")]
         module = self.modules[frames[-1][0]]
         path = "".join(frame[2] for frame in frames)
         found = []
         for instance in module.instances:
             if instance.cell in self.modules:
-                found += self.scan_flops(frames + [(instance.cell, instance, instance.name.lstrip("\\") + "/")])
+                found += self.scan_flops(frames + [(instance.cell, instance, instance.name.lstrip("\\") + "/")],
+                                         with_module)
             elif instance.cell.startswith("SDF"):
-                found.append(path + instance.name.lstrip("\\"))
+                name = path + instance.name.lstrip("\\")
+                found.append((name, instance, module.name) if with_module else name)
         return found
+
+    def plain_spare_flops(self, frames=None):
+        """Spare flops without scan (the weight-and-sum's), with their module."""
+        frames = frames or [(self.top, None, "")]
+        module = self.modules[frames[-1][0]]
+        path = "".join(frame[2] for frame in frames)
+        found = []
+        for instance in module.instances:
+            if instance.cell in self.modules:
+                found += self.plain_spare_flops(frames + [(instance.cell, instance, instance.name.lstrip("\\") + "/")])
+            elif instance.cell.startswith("DFF") and instance.name.lstrip("\\").startswith(SPARE_PREFIX):
+                found.append((path + instance.name.lstrip("\\"), instance, module.name))
+        return found
+
+    def untied_pins(self, instance, module, pins=SPARE_TIED_PINS):
+        """Pins among CLK, SE and SI (CLK and D of a flop without scan) that
+        neither a constant nor a TIELO cell's output holds."""
+        untied = []
+        for pin in pins:
+            bits = instance.pins.get(pin, [])
+            drivers = self.drivers[module].get(bits[0], []) if len(bits) == 1 else []
+            constant = len(bits) == 1 and bits[0] in ("1'b0", "1'b1")
+            if not constant and not (len(drivers) == 1 and drivers[0].cell.startswith("TIELO")):
+                untied.append(pin)
+        return untied
+
+    def spare_flops(self, used):
+        """Spare flops in no chain: those held by tie cells, by level, and those with a pin that is not."""
+        tied = {}
+        untied = []
+        for name, instance, module in self.scan_flops(with_module=True):
+            if name in used or not instance.name.lstrip("\\").startswith(SPARE_PREFIX):
+                continue
+            pins = self.untied_pins(instance, module)
+            if pins:
+                untied.append((name, pins))
+            else:
+                tied.setdefault(module, set()).add(name)
+        for name, instance, module in self.plain_spare_flops():
+            pins = self.untied_pins(instance, module, ("CLK", "D"))
+            if pins:
+                untied.append((name, pins))
+            else:
+                tied.setdefault(module, set()).add(name)
+        return tied, untied
 
 
 # Each chain from its scan_in to a scan_out: flops in order, inversions, and problems
@@ -345,9 +400,15 @@ def trace_chains(design):
             problems.append(f"chain {chain} leaves its level {level.rstrip('/') or 'dbf_top'} at {strays[0]}")
         if len(flops) > MAX_LENGTH:
             problems.append(f"chain {chain} has {len(flops)} flops, at most {MAX_LENGTH}")
-    outside = [name for name in design.scan_flops() if name not in used]
+    # Spare flops wait, tied, for a later change to stitch them
+    tied, untied = design.spare_flops(used)
+    spares = set().union(*tied.values(), (name for name, _ in untied))
+    outside = [name for name in design.scan_flops() if name not in used and name not in spares]
     if outside:
         problems.append(f"{len(outside)} scan flops in no chain, first {outside[:3]}")
+    if untied:
+        problems.append(f"{len(untied)} spare flops in no chain without CLK, SE and SI tied, first "
+                        + ", ".join(f"{name} ({' '.join(pins)} not tied)" for name, pins in untied[:3]))
     return chains, problems
 
 
@@ -734,6 +795,14 @@ def main():
     lengths = [len(chain["flops"]) for chain in chains.values()]
     print(f"scan_shift: traced {CHAINS} chains of {min(lengths)} to {max(lengths)} flops, "
           f"{sum(lengths)} scan flops, at most {MAX_LENGTH} a chain")
+    tied, _ = design.spare_flops({name for chain in chains.values() for name in chain["flops"]})
+    copies = {level: sum(1 for module in design.modules.values() for instance in module.instances
+                         if instance.cell == level) for level in LEVELS}
+    copies["dbf_top"] = 1
+    print("scan_shift: spare flops set apart, in no chain with CLK, SE and SI tied: "
+          + ", ".join(f"{level} {len(tied.get(level, ())) // max(1, copies[level])}"
+                      + (f" in each of {copies[level]} copies" if copies[level] > 1 else "") for level in LEVELS)
+          + f", {sum(len(names) for names in tied.values())} in all")
     simulate(options, out, paths, chains, cells, problems)
     return finish(problems, started)
 
