@@ -61,3 +61,24 @@ eco2-image:
 	  $(ECO2_IMAGE_DATABASES) $(ECO2_IMAGE) $(ECO2_IMAGE_WIDTH)
 
 .PHONY: eco2-image
+
+# Spare cell clusters of the tile and of the top, each cluster with its 20 um
+# reach over the level's registers. The partitions in the top are abstracts,
+# so the top's picture shows only the top's own clusters.
+SPARE_IMAGE_TILE_ODB = $(FLOW_BUILD)/dbf_tile_spare/6_final.odb
+SPARE_IMAGE_TOP_ODB = $(FLOW_BUILD)/dbf_top_spare/6_final.odb
+SPARE_IMAGE_TILE = $(FLOW_BUILD)/dbf_tile_spare/spares.png
+SPARE_IMAGE_TOP = $(FLOW_BUILD)/dbf_top_spare/spares.png
+SPARE_IMAGE_TILE_WIDTH = 900
+SPARE_IMAGE_TOP_WIDTH = 1800
+
+spare-images:
+	@for database in $(SPARE_IMAGE_TILE_ODB) $(SPARE_IMAGE_TOP_ODB); do \
+	  [ -s $$database ] || { echo "overview: $$database is missing; build the levels with spares first"; exit 1; }; \
+	done
+	@$(OPENROAD) -python -no_init -no_splash -exit flow/overview_image.py --spares tile \
+	  - $(SPARE_IMAGE_TILE_ODB) $(SPARE_IMAGE_TILE) $(SPARE_IMAGE_TILE_WIDTH)
+	@$(OPENROAD) -python -no_init -no_splash -exit flow/overview_image.py --spares top \
+	  $(SPARE_IMAGE_TOP_ODB) $(SPARE_IMAGE_TILE_ODB) $(SPARE_IMAGE_TOP) $(SPARE_IMAGE_TOP_WIDTH)
+
+.PHONY: spare-images
