@@ -13,6 +13,20 @@ dbf_tile,setup_slack_ns,0.001023
 dbf_tile,synth_cells,17055
 dbf_tile,timed_endpoints,14664
 dbf_tile,wire_length_um,76196.3
+dbf_tile_spare,bench_beam_interval_cycles,8
+dbf_tile_spare,bench_latency_cycles,25
+dbf_tile_spare,cell_area_um2,2436.01
+dbf_tile_spare,core_area_um2,5718.16
+dbf_tile_spare,die_area_um2,6050.82
+dbf_tile_spare,excepted_endpoints,0
+dbf_tile_spare,exceptions,2
+dbf_tile_spare,hold_slack_ns,0.003006
+dbf_tile_spare,period_ns,0.889
+dbf_tile_spare,power_mw,28.684
+dbf_tile_spare,setup_slack_ns,0.001044
+dbf_tile_spare,synth_cells,17055
+dbf_tile_spare,timed_endpoints,14664
+dbf_tile_spare,wire_length_um,76436.8
 dbf_top,bench_beam_interval_cycles,8
 dbf_top,bench_latency_cycles,25
 dbf_top,cell_area_um2,781.867
@@ -55,6 +69,20 @@ dbf_top_eco2,setup_slack_ns,0.044744
 dbf_top_eco2,synth_cells,3734
 dbf_top_eco2,timed_endpoints,8680
 dbf_top_eco2,wire_length_um,61358.4
+dbf_top_spare,bench_beam_interval_cycles,8
+dbf_top_spare,bench_latency_cycles,25
+dbf_top_spare,cell_area_um2,852.58
+dbf_top_spare,core_area_um2,43152.5
+dbf_top_spare,die_area_um2,43346.9
+dbf_top_spare,excepted_endpoints,136
+dbf_top_spare,exceptions,4
+dbf_top_spare,hold_slack_ns,0.011523
+dbf_top_spare,period_ns,0.889
+dbf_top_spare,power_mw,143.314
+dbf_top_spare,setup_slack_ns,0.044782
+dbf_top_spare,synth_cells,3734
+dbf_top_spare,timed_endpoints,8680
+dbf_top_spare,wire_length_um,61627.7
 dbf_wsum,bench_beam_interval_cycles,8
 dbf_wsum,bench_latency_cycles,25
 dbf_wsum,cell_area_um2,4968.98
