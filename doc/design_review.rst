@@ -760,13 +760,16 @@ and scripts, and sign-off's documentation.
        over the hold minimum at ``m_beam_tdata[33]``.
      - serious
      - A tie cell in each row that a cluster uses. The tie nets are routed
-       on M2 to M4 (M4 as well, since trial routing on M2 and M3 left
-       violations in the tile's crowded rows) in a scratch session from the DEF with every other net held as
-       special wiring, and spliced into the database; spares go only where
-       two M2 tracks are clear, and a tie net left with a violation has its
+       on M2 to M4 in a scratch session from the DEF with every other net
+       held as special wiring, spliced into the database and checked there
+       with the router's rule check; a tie net left with a violation has its
        spares placed again. Sign-off counts new nets as rerouted, so the
        goal allows the tie nets alone, and the floorplan check compares
-       every released net's wire with the released database.
+       every released net's wire with the released database. The tile (run
+       S5) and the top came clean with no released net changed; the
+       weight-and-sum's tie wires keep corner-spacing markers after four
+       attempts, and its configuration stands in the pending list.
+
      - each spare configuration's frozen table and goals, the floorplan
        check's wire comparison, flat timing and level figures on the top
        with spares

@@ -32,6 +32,22 @@ signed off                           no            yes           yes           y
 ===================================  ============  ============  ============  ============
 
 
+Release 1.4 (in progress)
+-------------------------
+
+Release 1.4 adds clusters of spare cells to every level as a base-layer ECO
+on the released routed databases, so that a later functional fix can be made
+in the metal layers alone (specification, Spare cells; review rows L1 to L6).
+The stage, its sign-off configurations (``signoff/dbf_tile_spare.toml``,
+``signoff/dbf_wsum_spare.toml``, ``signoff/dbf_top_spare.toml``) and the own
+checks with spares have landed. In local runs (run S5) the tile with spares
+and the top with spares on the released partitions' views pass sign-off, and
+no released wire changed at any level. The weight-and-sum with spares keeps
+18 corner-spacing markers at its spliced tie wires, so it and the top on the
+partitions with spares are not signed off, and no clean build has run.
+Release 1.3 stays the released design. The same work showed the cause of the
+boundary skew's rise in release 1.3 (``runs/skew_cause.rst``).
+
 Release 1.3
 -----------
 

@@ -85,7 +85,11 @@ if {$step eq "splice"} {
   }
   puts "spare: [llength $found] violations at spare cells or tie nets on the database"
 
-  if {[llength $found]} {
+  # On the last attempt the database is written with what is left, and
+  # sign-off's routing check lists it
+  if {[llength $found] && $::env(SPARE_LAST_ATTEMPT)} {
+    puts "spare: [llength $found] violations left at spare cells or tie nets after the last attempt"
+  } elseif {[llength $found]} {
     source $::env(PROJECT_DIR)/flow/spare_avoid.tcl
     place_again [join $found \n]
     error "spare: the violations name no spare cell"

@@ -192,6 +192,16 @@ def read_via_metals(lef_files, dbu):
     return metals
 
 
+def grown(rect, amount):
+    """A held rectangle lengthened at both ends: the router keeps no corner
+    spacing to held shapes, and a tie wire that ends beside a held one is kept
+    that much further off."""
+    layer, x1, y1, x2, y2 = rect
+    if x2 - x1 >= y2 - y1:
+        return layer, x1 - amount, y1, x2 + amount, y2
+    return layer, x1, y1 - amount, x2, y2 + amount
+
+
 def hold(arguments):
     with open(arguments.def_in) as handle:
         lines = handle.read().split("\n")
@@ -229,7 +239,7 @@ def hold(arguments):
                 rects, vias = path_shapes(name, path, width_of)
                 for layer, width, via, x, y in vias:
                     rects.extend((metal, x + a, y + b, x + c, y + d) for metal, a, b, c, d in via_metals.get(via, []))
-                shapes.extend(special_path(name, *rect) for rect in rects)
+                shapes.extend(special_path(name, *grown(rect, arguments.grow_ends)) for rect in rects)
                 shapes.extend(f"+ ROUTED {layer} {width} ( {x} {y} ) {via}" for layer, width, via, x, y in vias)
         held.append((name, head, options, shapes))
 
@@ -368,6 +378,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--keep", default="spare_*_low_*")
     parser.add_argument("--lef", nargs="*", default=[])
+    parser.add_argument("--grow-ends", type=int, default=0)
     arguments = parser.parse_args()
     if arguments.step == "tracks":
         tracks(arguments)

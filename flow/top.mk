@@ -258,14 +258,14 @@ HANDOFF_MODES = func mbist shift
 HANDOFF_SIGNOFF = $(ABSTRACT_PARASITICS)
 HANDOFF_THREADS ?= 2
 
-# The levels that are handed off: their build and sign-off folders. From
-# release 1.4 they are the levels with spare cells; HANDOFF_TOP=dbf_top_eco2
-# HANDOFF_SUFFIX= HANDOFF_ABSTRACT=build/flow/abstract gives release 1.3,
-# with HANDOFF_TOP=dbf_top_eco release 1.2 and with HANDOFF_TOP=dbf_top
-# release 1.1.
-HANDOFF_TOP ?= dbf_top_spare
-HANDOFF_SUFFIX ?= _spare
-HANDOFF_ABSTRACT ?= $(FLOW_BUILD)/abstract_spare
+# The levels that are handed off: their build and sign-off folders. The
+# default is release 1.3, the released design. HANDOFF_TOP=dbf_top_spare
+# HANDOFF_SUFFIX=_spare HANDOFF_ABSTRACT=build/flow/abstract_spare gives the
+# levels with spare cells of release 1.4, HANDOFF_TOP=dbf_top_eco release 1.2
+# and HANDOFF_TOP=dbf_top release 1.1.
+HANDOFF_TOP ?= dbf_top_eco2
+HANDOFF_SUFFIX ?=
+HANDOFF_ABSTRACT ?= $(ABSTRACT_BUILD)
 handoff_dir = $(if $(filter dbf_top,$(1)),$(HANDOFF_TOP),$(1)$(HANDOFF_SUFFIX))
 
 handoff_spef = $(HANDOFF_SIGNOFF)/$(call handoff_dir,$(1))/parasitics/$(2).spef

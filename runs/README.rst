@@ -21,7 +21,11 @@ record). Run E1 is the top's functional ECO on the routed top of P12, with
 its own sign-off configuration. Runs E2 to E4 are the timing ECO on E1's
 database; E2 crashed in detailed routing (its DRC column is the router's
 count in its first pass), and E3 passed sign-off but for its goals and
-record. The records explain the runs that decided
+record. Runs S1 to S5 add spare cells on the released databases: S1 failed
+sign-off (its DRC column is the routing check's shorts), S2 to S4 were trials
+of the stage that were not signed off, and S5's top was signed off on the
+released partitions' views. S1's slack figures were not kept, since a later
+run emptied its sign-off folder. The records explain the runs that decided
 something.
 
 ====  ========  =======================  =====  ========  ========  =========  ========  =======  =============
@@ -72,6 +76,9 @@ E1    dbf_top   ECO: self-test rerun     final  +43.8     0.0       +14.1      0
 E2    dbf_top   timing ECO, extraction   route  n/a       n/a       n/a        0         120,441  43,347
 E3    dbf_top   timing ECO, two rounds   final  +46.0     0.0       +11.6      0         0        43,347
 E4    dbf_top   timing ECO, with pads    final  +44.7     0.0       +11.6      0         0        43,347
+S1    dbf_tile  spares, RECT-held wires  final  not kept  not kept  not kept   0         34       6,051
+S5    dbf_tile  spare cells              final  +1.0      0.0       +3.0       0         0        6,051
+S5    dbf_top   spare cells              final  +44.8     0.0       +11.5      0         0        43,347
 ====  ========  =======================  =====  ========  ========  =========  ========  =======  =============
 
 Records
@@ -115,6 +122,9 @@ Records
   routed top (run E1), with the picture ``dbf_top_eco_west.png``.
 * ``dbf_top_eco2.rst``: the timing ECO on release 1.2's top (runs E2 to E4),
   with the picture ``dbf_top_eco2_channels.png``.
+* ``dbf_spare.rst``: spare cells at every level (runs S1 to S5), with the
+  pictures ``dbf_tile_spares.png`` and ``dbf_top_spares.png``.
+* ``skew_cause.rst``: the cause of the boundary skew's rise in release 1.3.
 * ``checks_input_transition.rst``: the transition at every partition input
   pin in flat timing, failing on release 1.2's top.
 * ``ir_mbist.rst``: the static drop at every level with the self-test's

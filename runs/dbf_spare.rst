@@ -1,0 +1,128 @@
+Spare cells at every level (release 1.4)
+=========================================
+
+Release 1.4 adds clusters of spare cells to the tile, the weight-and-sum and
+the top as a base-layer ECO on their released routed databases
+(specification, Spare cells). The stage is ``make final-dbf_tile_spare``,
+``final-dbf_wsum_spare`` and ``final-dbf_top_spare`` (``flow/spare.mk``,
+``flow/eco_spare.tcl``, ``flow/eco_spare_route.tcl``, ``flow/spare_def.py``,
+``flow/spare_avoid.tcl``). Runs S1 to S4 were trials on the tile and the
+weight-and-sum that decided how the stage places and routes; run S5 is the
+stage as released, with its sign-off and own checks.
+
+Trials
+------
+
+**S1, tie nets held as RECT shapes.** The first stage placed the clusters
+in three rows round each grid point and routed the tie nets on M2 and M3 in
+a scratch session, with every other net held as special wiring written as
+DEF ``RECT`` shapes. The router finished with no violations, but sign-off of
+the tile failed::
+
+  FAIL  routing      4 of 10 items passed
+          fail rules/Short/M2: 34 ... _00191_ and spare_15_low_4 at 70.776 64.845 um ...
+          fail rules/Lef58EolKeepOut/M2: 6 ... _13598_ and inst:spare_14_sdfh_0 ...
+  FAIL  lvs          6 of 7 items passed
+          fail shorts: 28 shorts: _12068_ to the inside of spare_06_sdfh_1 ...
+  ERROR ir           0 of 1 items passed
+          error run: the current of spare_02_nor2_1 ... cannot be counted, since their
+          supply pins are on no supply net
+
+Three causes: the router ignores held shapes written as ``RECT`` (a VIA23 of
+``spare_09_low_0`` landed on the M2 wire of ``net1276``); the scan flop
+``SDFHx1`` has M2 shapes of its own on five of the row's six M2 tracks, which
+shorted to released wires passing over the filler it took; and OpenROAD left
+the supply pins of the dont_touch spares unconnected. Fixes: held shapes are
+written as special wire paths with flush ends, the spare flops go only where
+each of their M2 shapes is clear of released M2 by the end-of-line spacing
+(31 nm), and the supplies are connected before dont_touch is set.
+
+**S2, M2 and M3 against M2 to M4.** On the tile, three routing passes on M2
+and M3 left one to three violations on the first attempt and 25.7 um from a
+register to its nearest cluster once the affected spares were placed again;
+with M4 as well, one violation and 19.4 um. The tie nets route on M2 to M4.
+
+**S3, scan flops in the weight-and-sum.** Placing the flops first with their
+clear-M2 rule found no site at all for ``spare_08_sdfh_0`` anywhere in the
+weight-and-sum: the level has about 16 sites with five clear M2 tracks. Its
+spare flops are ``DFFHQNx1``, whose M2 takes two tracks; with a pitch of
+15.5 um (44 clusters) and twelve rows of reach, every register was within
+19.1 um of a cluster.
+
+**S4, corner spacing.** A trial sign-off of the top with spares failed one
+item, ``Corner_Spacing/M3`` between ``_2473_`` and ``spare_13_low_1`` at
+301.599 83.256 um: a tie wire 3 nm off the M3 enclosure of a held VIA23,
+which the router of the scratch session did not judge. Holding the vias'
+metal as wire paths did not change that; growing every held shape by 2 nm
+left 72 violations in the tile's first pass, and routing the failing tie
+nets again on the database started from 87 markers that the released tile
+already carries and would have taken up released nets. The stage now checks
+the spliced database with the detailed router's rule check and places the
+spares of any tie net that fails there again, like those the router leaves
+with a violation.
+
+**S4 (continued), the weight-and-sum.** With the check on the database the
+tile came clean on its fourth attempt and the top on its sixth. The
+weight-and-sum did not: its spliced tie wires met 40, 19 and 20
+corner-spacing markers on the database at the attempts that routed clean,
+and lengthening every held wire by 20 nm at its ends in the scratch session
+(the layers' corner spacing) still left 23 at the fourth attempt. Routing the
+failing tie nets again on the database in the router's first pass stopped on
+``DRT-1231`` (``g_lane[3].u_lane.sample_q[6]$_DFF_P_/SE`` had no access
+point left beside the new spares). The weight-and-sum's stage therefore stops
+at its fourth attempt and writes what is left, which sign-off's routing check
+lists.
+
+Run S5
+------
+
+The stage as it stands: flops first on sites with their M2 clear, the other
+spares round them on fillers with two clear M2 tracks (one in the
+weight-and-sum), tie nets on M2 to M4 with every released net held, and the
+spliced database checked with the router's rule check. Each level started
+from its released database, on 8 threads. The figures are the databases' and
+sign-off's (local runs, not a clean build).
+
+===============================  ==============  ================  ===============
+Figure                           Tile            Weight-and-sum    Top
+===============================  ==============  ================  ===============
+grid, pitch (um)                 4 x 4, 20.1     15 x 3, 15.2      16 x 3, 20.3
+clusters                         16              44                27
+spares (flops)                   208 (32 SDFH)   572 (88 DFFHQN)   351 (54 SDFH)
+tie cells and tie nets           113             364               142
+attempts                         4               4 (the last)      6
+farthest register (um)           19.55           19.06             19.36
+released nets changed            0 of 18,332     0 of 40,397       0 of 5,941
+markers left on the database     0               23                0
+sign-off                         PASS (29)       FAIL (26 passed)  PASS (31)
+setup, hold (ps), released       +1.0, +3.0      +6.6, +1.3        +44.7, +11.6
+setup, hold (ps), with spares    +1.0, +3.0      +5.7, +0.5        +44.8, +11.5
+cells added (goal)               321 (384)       936 (1,760)       493 (648)
+nets rerouted (goal)             113 (176)       364 (1,188)       142 (297)
+===============================  ==============  ================  ===============
+
+The top's sign-off in this table ran on the released partitions' views
+(``-D views=routed``), and it recorded the top's figures in
+``runs/signoff.csv``. Its run on the partitions with spares fails only
+``levels`` (the weight-and-sum's verdict); its power and IR checks errored in
+the first try because the weight-and-sum's run had not yet written its
+report. Released nets were compared wire by wire with the released databases
+by the floorplan check (``--unchanged-wires``).
+
+The weight-and-sum's sign-off fails routing and DRC at the tie wires::
+
+  FAIL  routing      5 of 7 items passed
+          fail rules/Corner_Spacing/M2: 4 ... _20507_ and spare_09_low_7 at 151.083 5.229 um ...
+          fail rules/Corner_Spacing/M3: 14 ... _05075_ and spare_12_low_4 at 198.063 6.996 um ...
+  FAIL  drc          3 of 4 items passed
+          fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (130.56, 7.62)
+
+and its hold margin fell from +1.3 to +0.5 ps, which is the coupling of the
+new tie wires. Everything else passes, frozen and goals among them. The miss
+stands in ``signoff/pending``; release 1.3 stays the released design.
+
+Not done in this run: a clean build of release 1.4 from a fresh clone, and a
+sign-off of the top on the partitions with spares that passes.
+
+Pictures: ``dbf_tile_spares.png`` (one tile) and ``dbf_top_spares.png``
+(the top), each cluster numbered with its 20 um reach (``make spare-images``).

@@ -12,18 +12,26 @@ write-mask pass on all 16 macros) and 34 scan chains are part of the design.
 
 ![Assembled top: four tiles along the south edge with their history macros (pin edge in red), the weight-and-sum between the west and east top regions, the top's own cells as marks, and the top's clock distribution in purple (trunk round the weight-and-sum's west end to the centre of the row channel, equal arms to the tiles, and the weight-and-sum's arm of the same length through the north channel and the east region)](runs/dbf_top_overview.png)
 
-Release 1.3 is commit 44fca09, and it is signed off. From a clean clone at
-that commit, `make -j2 signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS with
-the release bars at every level on 26 December 2026 (120 minutes): the element
-tile, the weight-and-sum, release 1.1's assembled top, release 1.2's top with
-its functional ECO, and release 1.3's top with the timing ECO
-(`signoff/dbf_top_eco2.toml`), in every mode and corner. Every own check
-passes on release 1.3's top, which is the one that `make handoff` collects.
-Release 1.3 changes no function and no partition. Later commits change
-documents and records only. Release 1.4, which adds spare cells at every
-level, is in progress and has not landed, and its figures will be added when
-its clean build runs. What each release changed, its commit and its sign-off
-are in [`doc/releases.rst`](doc/releases.rst), with the known weaknesses.
+Release 1.3 is commit 44fca09, and it is signed off and the released design.
+From a clean clone at that commit, `make -j2 signoff SIGNOFF_ARGS=--release`
+gave SIGNOFF PASS with the release bars at every level on 26 December 2026
+(120 minutes): the element tile, the weight-and-sum, release 1.1's assembled
+top, release 1.2's top with its functional ECO, and release 1.3's top with the
+timing ECO (`signoff/dbf_top_eco2.toml`), in every mode and corner. Every own
+check passes on release 1.3's top. Release 1.3 changes no function and no
+partition.
+
+Release 1.4, spare cells at every level as a base-layer ECO on the released
+databases (specification, Spare cells), is in progress and not released. Its
+stage, configurations and own checks have landed, and local runs (run S5,
+`runs/dbf_spare.rst`) give SIGNOFF PASS for the tile with spares and for the
+top with spares on the released partitions' views, with no released wire
+changed at any level. The weight-and-sum with spares is not signed off: its
+spliced tie wires keep 18 corner-spacing markers, so the top on the
+partitions with spares is not signed off either, and no clean build of
+release 1.4 has run. These misses stand in `signoff/pending`. What each
+release changed, its commit and its sign-off are in
+[`doc/releases.rst`](doc/releases.rst), with the known weaknesses.
 
 ## Targets and results
 
@@ -41,6 +49,10 @@ own checks ran on release 1.3's top.
 | Top of release 1.1, whole sign-off | SIGNOFF PASS | PASS: setup +42.8 ps, hold +13.7 ps, clock slew 33.9 ps at TT, port skew 22.7 ps | P12, runs/clock_distribution.rst |
 | Top of release 1.2, whole sign-off | SIGNOFF PASS, frozen to release 1.1's top | PASS: setup +43.8 ps, hold +14.1 ps; 27 cells added, none moved, resized or removed, 55 nets rerouted | E1, runs/dbf_top_eco.rst |
 | Top of release 1.3, whole sign-off | SIGNOFF PASS, frozen to release 1.2's top | PASS: setup +44.7 ps, hold +11.6 ps; 185 cells added (goal 185), none moved, resized or removed, 301 nets rerouted (goal 301) | E4, runs/dbf_top_eco2.rst |
+| Spare cells (release 1.4, in progress) | every register within 20 um of a cluster, no released wire changed | tile 16 clusters (208 spares, 113 tie cells), farthest register 19.55 um; weight-and-sum 44 clusters (572 spares, 364 tie cells), 19.06 um; top 27 clusters (351 spares, 142 tie cells), 19.36 um; 0 of 18,332, 40,397 and 5,941 released nets changed | S5, runs/dbf_spare.rst |
+| Tile with spares, whole sign-off | SIGNOFF PASS, frozen to the released tile | PASS: setup +1.0 ps, hold +3.0 ps (as released); 321 cells added, none moved, resized or removed, 113 nets (the tie nets) | S5, runs/dbf_spare.rst |
+| Weight-and-sum with spares, whole sign-off | SIGNOFF PASS, frozen to the released weight-and-sum | not signed off: 18 corner-spacing markers at tie wires (routing) and one M3.S.6 (DRC); setup +5.7 ps, hold +0.5 ps; 936 cells added, 364 tie nets | S5, signoff/pending |
+| Top with spares, whole sign-off | SIGNOFF PASS, frozen to release 1.3's top | PASS on the released partitions' views: setup +44.8 ps, hold +11.5 ps; 493 cells added, none moved, resized or removed, 142 tie nets; on the partitions with spares held by the weight-and-sum's miss | S5, runs/dbf_spare.rst |
 | Flat timing, every mode and corner | no negative slack | boundary setup +294.9 ps (SS), boundary hold +60.6 ps (SS), +13.5 ps (FF); overall setup +22.0 ps, hold +7.9 ps | runs/checks_flat_timing.rst |
 | Partition input edges | at most 40 ps at SS in every mode, the kit's maximum at SS and FF | 35.3 ps at SS and 22.2 ps at FF at the worst of 624 pins, in func, mbist and shift (721.6 ps and 80 pins over 40 ps in release 1.2) | runs/checks_input_transition.rst, E4 |
 | Boundary clock skew | at most 30 ps | 26.5 ps at SS, 16.6 ps at FF, flat (20.3 and 17.1 ps in release 1.2) | runs/dbf_top_eco2.rst |
@@ -78,9 +90,14 @@ Closed, with the details of each release in `doc/releases.rst`:
 - Sign-off with the release bars at every level and in both ECOs'
   configurations (`runs/signoff.csv`), the own checks and the hand-off views.
 
-Open: nothing stands in `signoff/pending`. The known weaknesses, chiefly the
-partitions' small port margins and the boundary skew's rise to 26.5 ps at SS
-with the timing ECO, are listed in `doc/releases.rst`.
+- The cause of the boundary skew's rise in release 1.3 is shown: the timing
+  ECO's new wires in the row channel couple 5.6 fF to the west clock branch
+  (`runs/skew_cause.rst`).
+
+Open, in `signoff/pending`: the weight-and-sum with spares (routing and DRC
+markers, no record) and with it the top on the partitions with spares
+(levels). Release 1.4 has no clean build. The known weaknesses, chiefly the
+partitions' small port margins, are listed in `doc/releases.rst`.
 
 ## Using it
 
@@ -108,17 +125,23 @@ GDS, then the top on views that read the partitions' sign-off parasitics. It
 applies the functional ECO's patch to a copy and synthesizes it (`make
 eco-src`), makes the functional ECO on the routed top (`make gds-dbf_top_eco`)
 and the timing ECO on that top from sign-off's extraction of it (`make
-gds-dbf_top_eco2`), and signs off each in its own configuration. It then runs
-the own checks on release 1.3's top (`make own-checks-eco2`) and fails at the
-end if any step failed. A release build takes `SIGNOFF_ARGS=--release`. `make
+gds-dbf_top_eco2`), and signs off each in its own configuration. Beside
+those it adds spare cells to both partitions (`make gds-dbf_tile_spare
+gds-dbf_wsum_spare`), signs them off and writes their views (`make
+views-spare`), then adds spare cells to release 1.3's top (`make
+gds-dbf_top_spare`), signs it off on the partitions with spares, runs the own
+checks on it (`make own-checks-spare`) and fails at the end if any step
+failed. A release build takes `SIGNOFF_ARGS=--release`. `make
 own-checks-eco` checks release 1.2's top and `make own-checks` release 1.1's.
 The partitions are built on 8 threads and the top on 6 (`FLOW_THREADS`,
 `TOP_THREADS`), and the results repeat exactly at those counts.
 
 `make handoff`, after `make signoff`, collects the signed-off views of every
 level into `build/handoff` (integration notes, Hand-off views), with release
-1.3's top (`HANDOFF_TOP=dbf_top_eco` gives release 1.2's and
-`HANDOFF_TOP=dbf_top` release 1.1's).
+1.3's top, the released design. `HANDOFF_TOP=dbf_top_spare
+HANDOFF_SUFFIX=_spare HANDOFF_ABSTRACT=build/flow/abstract_spare` collects
+release 1.4's levels with spares, `HANDOFF_TOP=dbf_top_eco` release 1.2 and
+`HANDOFF_TOP=dbf_top` release 1.1.
 
 Other targets: `make model`, `make cases`, `make proofs` (about 6 minutes,
 the invalid-sample proof split so that it takes seconds), `make mbist-gate`,
@@ -126,7 +149,8 @@ the invalid-sample proof split so that it takes seconds), `make mbist-gate`,
 budget-tables` (the generated tables of the floorplan note and the partition
 budgets), the pictures `make overview-image`, `make route-clock-image` (the
 top's routed clock nets), `make eco-image` (the functional ECO's cells in the
-west region) and `make eco2-image` (the timing ECO's buffers and pads), `make
+west region) and `make eco2-image` (the timing ECO's buffers and pads), `make spare-images`
+(the spare clusters of one tile and of the top), `make skew-cause`, `make
 eco-src`, `make final-dbf_top_eco`, `make final-dbf_top_eco2`, `make
 place-dbf_tile` (and `synth-`, `floorplan-`, `pdn-` for each level), and `make
 place-dbf_top`, which builds the partitions first.
