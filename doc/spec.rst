@@ -717,7 +717,9 @@ their wiring is copied into the database. The router keeps no corner spacing to 
 database is checked once more with the detailed router's rule check, in
 which every net is a plain one. Where the router or that check leaves a
 violation at a spare or a tie net, the spares involved are placed again away
-from the site and the stage is repeated, at most six times. The goal is that no released net changes its wire. Sign-off counts a new net as
+from the site and the stage is repeated, at most twelve times (four in the
+weight-and-sum, whose last attempt writes what is left for sign-off to
+list). The goal is that no released net changes its wire. Sign-off counts a new net as
 rerouted, so each configuration's goal allows the tie nets alone, and the
 floorplan check compares every released net's wire with the released
 database.
