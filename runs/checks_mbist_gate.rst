@@ -426,3 +426,11 @@ reset case was not run with SDF::
   mbist_gate: rerun  seed 1: mbist_done at t + 1939, mbist_fail 0; rerun at t + 1955: done low from s + 2, again at s + 1939, fail 0, start scan_out 05226094f done 1 fail 0, 0.6 s, pass
   mbist_gate: rerun_reset seed 1: reset at s + 969: mbist_done and mbist_fail low from s + 2 to s + 2911, specified s + 2 to s + 4868
   MBIST GATE FAIL: rerun_reset seed 1: edge 4873: mbist_done is 1 before edge 6830 and 6 more (126 s)
+
+Release 1.4's netlists with spares
+----------------------------------
+
+With SDF at SS on the netlists with spare cells of all three levels (run S5,
+``dbf_spare.rst``), the clean case passed: ``mbist_done`` at t + 1939,
+``mbist_fail`` 0 at 855 ps after the edge, in 2,008 s. Fault cases and FF
+were not run with delays.

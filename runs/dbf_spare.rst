@@ -126,3 +126,56 @@ sign-off of the top on the partitions with spares that passes.
 
 Pictures: ``dbf_tile_spares.png`` (one tile) and ``dbf_top_spares.png``
 (the top), each cluster numbered with its 20 um reach (``make spare-images``).
+
+Own checks on the top with spares
+---------------------------------
+
+``make own-checks-spare`` ran on the top with spares and the partitions with
+spares. Flat timing and the level figures ran first while the top's sign-off
+was still writing its report, and failed for want of it
+(``no sign-off report with judged files in build/signoff/dbf_top_spare``);
+both were run again once it stood. Results:
+
+=====================================  ===============================================
+Check                                  Result
+=====================================  ===============================================
+scan shift                             PASS: 34 chains of 239 to 445 flops, the same
+                                       flops as release 1.3; 270 spare flops set apart
+                                       (32 in each tile copy, 88 in the weight-and-sum,
+                                       54 in the top)
+flat timing                            PASS: boundary setup +294.5 ps (SS), hold
+                                       +60.6 ps (SS) and +13.8 ps (FF); overall setup
+                                       +21.9 ps, hold +7.9 ps; partition input edges
+                                       35.3 ps at SS and 22.2 ps at FF
+level figures                          FAIL on one figure: the weight-and-sum's
+                                       utilization, 67.5% against 62% within 5 points.
+                                       Skew 26.6 ps at SS and 16.1 ps at FF, reserve
+                                       121.9 ps, no boundary path under its own hold
+                                       minimum, the farthest register 19.6, 19.1 and
+                                       19.4 um from a cluster; 1,755 spares and 958 tie
+                                       cells in 135 clusters with the tile counted four
+                                       times (2.3% of the function's 118,525 cells)
+reset simulation                       PASS
+floorplan check                        PASS (0 failed), released wires unchanged at
+                                       every level
+gate-level self-test                   PASS, with the six rerun cases
+proofs                                 PASS
+gate-level self-test with SDF at SS    PASS on the netlists with spares (below)
+=====================================  ===============================================
+
+Against release 1.3 the boundary setup fell 0.4 ps and the FF hold rose
+0.3 ps; the skew moved from 26.5 to 26.6 ps at SS and from 16.6 to 16.1 ps at
+FF.
+
+The gate-level self-test ran once with SDF at SS on the netlists with spares
+of all three levels, as release 1.1's did (``make mbist-gate-sdf`` with
+``MBIST_GATE_CORNERS=SS``, the functional ECO's bench and macro model, the
+spare levels' sign-off parasitics and views)::
+
+  mbist_gate: dbf_tile SS SDF in 16 s, 29482 arcs, 34999 conditional arcs, 41828 wires, 832 macro wires, 1870 timing checks, 4 blocks
+  mbist_gate: SDF SS clean  seed 1: mbist_done at t + 1939, mbist_fail 0 (855 ps after the edge), ... 1935.5 s, pass
+  MBIST GATE SDF PASS (2008 s)
+
+Only the clean case ran with SDF; the fault cases and FF were not run with
+delays on these netlists. The weight-and-sum's netlist is the one with its
+18 routing markers, which do not change its connections (LVS passes).

@@ -49,7 +49,7 @@ own checks ran on release 1.3's top.
 | Top of release 1.1, whole sign-off | SIGNOFF PASS | PASS: setup +42.8 ps, hold +13.7 ps, clock slew 33.9 ps at TT, port skew 22.7 ps | P12, runs/clock_distribution.rst |
 | Top of release 1.2, whole sign-off | SIGNOFF PASS, frozen to release 1.1's top | PASS: setup +43.8 ps, hold +14.1 ps; 27 cells added, none moved, resized or removed, 55 nets rerouted | E1, runs/dbf_top_eco.rst |
 | Top of release 1.3, whole sign-off | SIGNOFF PASS, frozen to release 1.2's top | PASS: setup +44.7 ps, hold +11.6 ps; 185 cells added (goal 185), none moved, resized or removed, 301 nets rerouted (goal 301) | E4, runs/dbf_top_eco2.rst |
-| Spare cells (release 1.4, in progress) | every register within 20 um of a cluster, no released wire changed | tile 16 clusters (208 spares, 113 tie cells), farthest register 19.55 um; weight-and-sum 44 clusters (572 spares, 364 tie cells), 19.06 um; top 27 clusters (351 spares, 142 tie cells), 19.36 um; 0 of 18,332, 40,397 and 5,941 released nets changed | S5, runs/dbf_spare.rst |
+| Spare cells (release 1.4, in progress) | every register within 20 um of a cluster, no released wire changed | tile 16 clusters (208 spares, 113 tie cells), farthest register 19.55 um; weight-and-sum 44 clusters (572 spares, 364 tie cells), 19.06 um; top 27 clusters (351 spares, 142 tie cells), 19.36 um; 0 of 18,332, 40,397 and 5,941 released nets changed; own checks on the top with spares pass but the weight-and-sum's utilization (67.5% against 62% within 5 points); skew 26.6 ps at SS, 16.1 ps at FF, flat boundary hold +13.8 ps at FF | S5, runs/dbf_spare.rst |
 | Tile with spares, whole sign-off | SIGNOFF PASS, frozen to the released tile | PASS: setup +1.0 ps, hold +3.0 ps (as released); 321 cells added, none moved, resized or removed, 113 nets (the tie nets) | S5, runs/dbf_spare.rst |
 | Weight-and-sum with spares, whole sign-off | SIGNOFF PASS, frozen to the released weight-and-sum | not signed off: 18 corner-spacing markers at tie wires (routing) and one M3.S.6 (DRC); setup +5.7 ps, hold +0.5 ps; 936 cells added, 364 tie nets | S5, signoff/pending |
 | Top with spares, whole sign-off | SIGNOFF PASS, frozen to release 1.3's top | PASS on the released partitions' views: setup +44.8 ps, hold +11.5 ps; 493 cells added, none moved, resized or removed, 142 tie nets; on the partitions with spares held by the weight-and-sum's miss | S5, runs/dbf_spare.rst |
@@ -60,7 +60,7 @@ own checks ran on release 1.3's top.
 | Boundary registers' insertion | no limit of its own; its 5% derate is counted in the top port budgets (35 ps at SS, 21 ps at FF) | 661.9 to 691.0 ps at SS, 401.9 to 421.3 ps at FF (720 to 787 and 417 to 480 in release 1.0) | runs/checks_level_figures.rst |
 | Functional macro paths | at least 40 ps setup and hold | setup +265.8 ps, hold +43.9 ps into the macros (FF); read data setup +654.1 ps, hold +54.3 ps (SS) | runs/closure_rebuild.rst |
 | Macro clock lead | at least 45 ps at FF | 62.5 to 69.1 ps at FF, 96.9 to 108.9 ps at SS | runs/checks_level_figures.rst |
-| MBIST at speed | setup and hold at both corners, gate level passes | mode mbist passes at every level; all levels linked at gate level: done at t + 1939, each of three memory faults caught (also with SDF at SS in release 1.1) | runs/checks_mbist_gate.rst |
+| MBIST at speed | setup and hold at both corners, gate level passes | mode mbist passes at every level; all levels linked at gate level: done at t + 1939, each of three memory faults caught (also with SDF at SS in release 1.1, and the clean run on release 1.4's netlists with spares) | runs/checks_mbist_gate.rst |
 | Self-test rerun without a reset | interface, Memory self-test | bench run mbist_rerun: done at s + 1939 on every rerun, starts at t + 1937 ignored and t + 1938 taken, a held start ignored, a late fault caught, fail sticky; gate level: six rerun cases on the ECOs' netlists, one with a reset in the middle of a rerun | runs/dbf_top_eco.rst, runs/checks_mbist_gate.rst |
 | Beam interval | at most 8 cycles | 8 | bench run workload |
 | Latency, port to beam | at most 32 cycles | 25 | bench run latency |
@@ -95,8 +95,8 @@ Closed, with the details of each release in `doc/releases.rst`:
   (`runs/skew_cause.rst`).
 
 Open, in `signoff/pending`: the weight-and-sum with spares (routing and DRC
-markers, no record) and with it the top on the partitions with spares
-(levels). Release 1.4 has no clean build. The known weaknesses, chiefly the
+markers, no record, utilization 67.5%) and with it the top on the partitions
+with spares (levels, DRC inside the weight-and-sum, record). Release 1.4 has no clean build. The known weaknesses, chiefly the
 partitions' small port margins, are listed in `doc/releases.rst`.
 
 ## Using it
