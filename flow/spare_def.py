@@ -113,6 +113,33 @@ def parse_net(statement):
     return name, head, options, paths, rule
 
 
+def path_items(name, path, start):
+    """The points, patches and vias of one route path from token start on:
+    ("point", x, y, extension or None), ("rect", dx1, dy1, dx2, dy2) and
+    ("via", name)."""
+    items = []
+    index = start
+    x = y = None
+    while index < len(path):
+        token = path[index]
+        if token == "(":
+            close = path.index(")", index)
+            values = path[index + 1:close]
+            x = x if values[0] == "*" else int(values[0])
+            y = y if values[1] == "*" else int(values[1])
+            items.append(("point", x, y, int(values[2]) if len(values) > 2 else None))
+            index = close + 1
+        elif token == "RECT":
+            items.append(("rect", *(int(value) for value in path[index + 2:index + 6])))
+            index += 7
+        elif re.match(r"^[A-Za-z_][\w]*$", token):
+            items.append(("via", token))
+            index += 1
+        else:
+            raise SystemExit(f"spare_def: net {name} has an unexpected token {token}")
+    return items
+
+
 def path_shapes(name, path, width_of):
     """Rectangles (layer, x1, y1, x2, y2) and vias (name, x, y) of one path."""
     layer = path[0]
@@ -126,27 +153,19 @@ def path_shapes(name, path, width_of):
     vias = []
     points = []
     x = y = None
-    while index < len(path):
-        token = path[index]
-        if token == "(":
-            close = path.index(")", index)
-            values = path[index + 1:close]
-            x = x if values[0] == "*" else int(values[0])
-            y = y if values[1] == "*" else int(values[1])
-            extension = int(values[2]) if len(values) > 2 else width // 2
-            points.append((x, y, extension))
-            index = close + 1
-        elif token == "RECT":
-            values = [int(value) for value in path[index + 2:index + 6]]
-            rects.append((layer, x + values[0], y + values[1], x + values[2], y + values[3]))
-            index += 7
-        elif re.match(r"^[A-Za-z_][\w]*$", token) and points:
-            if index + 1 < len(path):
-                raise SystemExit(f"spare_def: net {name} continues after the via {token}")
-            vias.append((layer, width, token, x, y))
-            index += 1
+    items = path_items(name, path, index)
+    for position, item in enumerate(items):
+        if item[0] == "point":
+            x, y = item[1], item[2]
+            points.append((x, y, width // 2 if item[3] is None else item[3]))
+        elif item[0] == "rect":
+            rects.append((layer, x + item[1], y + item[2], x + item[3], y + item[4]))
+        elif points:
+            if position + 1 < len(items):
+                raise SystemExit(f"spare_def: net {name} continues after the via {item[1]}")
+            vias.append((layer, width, item[1], x, y))
         else:
-            raise SystemExit(f"spare_def: net {name} has an unexpected token {token}")
+            raise SystemExit(f"spare_def: net {name} has an unexpected token {item[1]}")
     half = width // 2
     for (x1, y1, e1), (x2, y2, e2) in zip(points, points[1:]):
         if y1 == y2:
@@ -342,27 +361,9 @@ def routes(arguments):
                 raise SystemExit(f"spare_def: tie net {name} was not routed")
             ops = []
             for path in paths:
-                layer = path[0]
-                ops.append(["path", layer, "ROUTED"])
-                index = 1
-                x = y = None
-                while index < len(path):
-                    token = path[index]
-                    if token == "(":
-                        close = path.index(")", index)
-                        values = path[index + 1:close]
-                        x = x if values[0] == "*" else int(values[0])
-                        y = y if values[1] == "*" else int(values[1])
-                        ops.append(["point", x, y] + ([int(values[2])] if len(values) > 2 else []))
-                        index = close + 1
-                    elif token == "RECT":
-                        ops.append(["rect"] + [int(value) for value in path[index + 2:index + 6]])
-                        index += 7
-                    elif re.match(r"^[A-Za-z_][\w]*$", token):
-                        ops.append(["via", token])
-                        index += 1
-                    else:
-                        raise SystemExit(f"spare_def: tie net {name} has an unexpected token {token}")
+                ops.append(["path", path[0], "ROUTED"])
+                for item in path_items(name, path, 1):
+                    ops.append(list(item[:3]) + ([item[3]] if item[3] is not None else []) if item[0] == "point" else list(item))
             body = " ".join("{" + " ".join(str(value) for value in op) + "}" for op in ops)
             out.write(f"{name} {{{body}}}\n")
             count += 1
