@@ -179,3 +179,31 @@ spare levels' sign-off parasitics and views)::
 Only the clean case ran with SDF; the fault cases and FF were not run with
 delays on these netlists. The weight-and-sum's netlist is the one with its
 18 routing markers, which do not change its connections (LVS passes).
+
+The new own checks seen failing
+-------------------------------
+
+Each new part of the own checks was run once on a damaged copy of a
+database or netlist with spares (copies made by odb scripts in a scratch
+folder, not committed):
+
+================================  ==========================================  ===============================================
+Check                             Bad input                                   Failing line
+================================  ==========================================  ===============================================
+floorplan check, spare flops      ``spare_00_sdfh_0`` clock pin moved to a    ``FAIL dbf_tile spare flops: 31 ... 1 more not
+                                  clock leaf                                  tied, first ['spare_00_sdfh_0 (CLK not tied)']``
+floorplan check, chains           one ordinary flop's SI moved to a tie cell  ``FAIL dbf_tile chains: ... 45 flops in no chain``
+floorplan check, unchanged wires  wire of ``_00000_`` destroyed, an M3        ``FAIL dbf_tile unchanged wires: ... 2 changed
+                                  segment added to ``_00001_``                (['_00000_', '_00001_'])``
+scan shift                        the copy with the untied spare flop         ``4 spare flops in no chain without CLK, SE and
+                                                                              SI tied ...``, ``SCAN SHIFT FAIL``
+level figures, spare reach        ``--spares`` on release 1.3's databases     ``FAIL dbf_tile register to the nearest spare
+                                                                              cluster centre: no spare clusters``
+level figures, spare reach        a test top without its north-channel        ``FAIL dbf_top ... 53.8 um, from
+                                  clusters                                    m_beam_tdata[24]$_DFF_P_ to cluster 09``
+================================  ==========================================  ===============================================
+
+The unchanged-wires comparison goes entry by entry through each wire's
+opcodes and data, so identical geometry encoded differently would fail (never
+pass) it. Of the spare flops' pins only CLK, SE and SI (CLK and D of a flop
+without scan) are checked to be tied; the other spares' inputs are not.
