@@ -104,9 +104,12 @@ nets rerouted (goal)             113 (176)       364 (1,188)       142 (297)
 The top's sign-off in this table ran on the released partitions' views
 (``-D views=routed``), and it recorded the top's figures in
 ``runs/signoff.csv``. Its run on the partitions with spares fails only
-``levels`` (the weight-and-sum's verdict); its power and IR checks errored in
+``levels`` (the weight-and-sum's verdict) and ``drc`` (two corner-to-corner
+markers, both inside the weight-and-sum). Its power and IR checks errored in
 the first try because the weight-and-sum's run had not yet written its
-report. Released nets were compared wire by wire with the released databases
+report, which also left ``record`` without the power figure; run again with
+``--only power,ir,levels`` they pass (143.32 mW, against 143.31 mW recorded)
+and ``levels`` stays open. Released nets were compared wire by wire with the released databases
 by the floorplan check (``--unchanged-wires``).
 
 The weight-and-sum's sign-off fails routing and DRC at the tie wires::

@@ -96,7 +96,7 @@ Closed, with the details of each release in `doc/releases.rst`:
 
 Open, in `signoff/pending`: the weight-and-sum with spares (routing and DRC
 markers, no record, utilization 67.5%) and with it the top on the partitions
-with spares (levels, DRC inside the weight-and-sum, record). Release 1.4 has no clean build. The known weaknesses, chiefly the
+with spares (levels, and DRC markers inside the weight-and-sum). Release 1.4 has no clean build. The known weaknesses, chiefly the
 partitions' small port margins, are listed in `doc/releases.rst`.
 
 ## Using it
