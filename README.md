@@ -23,8 +23,8 @@ partition.
 
 Release 1.4, spare cells at every level as a base-layer ECO on the released
 databases (specification, Spare cells), is in progress and not released. Its
-stage, configurations and own checks have landed, and local runs (run S5,
-`runs/dbf_spare.rst`) give SIGNOFF PASS for the tile with spares and for the
+stage, configurations and own checks have landed, and local runs of the stage
+as committed at d97604d (run S5, `runs/dbf_spare.rst`) give SIGNOFF PASS for the tile with spares and for the
 top with spares on the released partitions' views, with no released wire
 changed at any level. The weight-and-sum with spares is not signed off: its
 spliced tie wires keep 18 corner-spacing markers, so the top on the
@@ -40,7 +40,8 @@ runs are in `runs/README.rst`). Timing is sign-off's: extracted parasitics, 5%
 OCV, the specification's uncertainty, setup at SS and hold at FF. The tile's
 figures are run T11, the weight-and-sum's W13, release 1.1's top P12, release
 1.2's top E1 and release 1.3's top E4, which the clean build reproduced. The
-own checks ran on release 1.3's top.
+own checks ran on release 1.3's top. The rows on spare cells (release 1.4) come from
+the local run S5 instead, not from a clean build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
