@@ -55,12 +55,12 @@ ci-flow:
 
 # every level from a clean checkout to GDS, the sign-off command at each level,
 # then the top's functional ECO and the timing ECO on it, each with its own
-# sign-off configuration; beside those, the partitions with spare cells and
-# their sign-off, and last the top with spares on them, its sign-off and the
-# project's own checks on it, since it is the top that the release hands off.
-# A failure is reported at the end, after all have run. The partitions' runs
-# come before the tops' builds, since their views read the partitions'
-# parasitics and the levels check reads their verdicts.
+# sign-off configuration, and the project's own checks on the timing ECO's top,
+# which make handoff collects; beside those, the partitions with spare cells
+# and their sign-off, and last the top with spares on them, its sign-off and
+# the own checks on it. A failure is reported at the end, after all have run.
+# The partitions' runs come before the tops' builds, since their views read the
+# partitions' parasitics and the levels check reads their verdicts.
 SIGNOFF_JOBS ?= 8
 
 # Sign-off runs while another one runs beside it
@@ -83,7 +83,8 @@ signoff:
 	$(MAKE) own-checks-spare || status=1; \
 	exit $$status
 
-# Releases 1.1 to 1.3's tops, each built and signed off in turn
+# Releases 1.1 to 1.3's tops, each built and signed off in turn, and the own
+# checks on release 1.3's
 signoff-released-tops:
 	status=0; \
 	$(MAKE) gds-dbf_top ABSTRACT_SOURCE=6_final TOP_BUILD_PARTITIONS=0 || exit 1; \
@@ -92,6 +93,7 @@ signoff-released-tops:
 	$(SIGNOFF) run signoff/dbf_top_eco.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) gds-dbf_top_eco2 ABSTRACT_SOURCE=6_final TOP_BUILD_PARTITIONS=0 || exit 1; \
 	$(SIGNOFF) run signoff/dbf_top_eco2.toml -j $(SIGNOFF_SIDE_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) own-checks-eco2 || status=1; \
 	exit $$status
 
 # The partitions with spares, their sign-off, and their views for the top
