@@ -60,12 +60,14 @@ floorplan scripts write.
 Input requirements
 ------------------
 
-The four element ports must be frame-aligned, with the same ``tvalid`` and the
-same ``tid`` on all four in every cycle (interface specification, section
-Frames). The receive filters that feed them must therefore run in step. While
-one port is skewed, the frames that it touches are not sent. Once it is
-aligned again the output resumes, and the history is kept if the skewed
-port's frames still opened in order.
+The four element ports must be frame-aligned, carrying the same sample
+instant in the same cycles with the same ``tvalid`` and ``tid`` (interface
+specification, section Frames). The receive filters that feed them must
+therefore run in step. While one port is skewed by less than a frame, the
+frames that it touches are not sent. Once it is aligned again the output
+resumes, and the history is kept if the skewed port's frames still opened in
+order. A slip by whole frames cannot be seen, and its beams sum samples of
+different instants.
 
 After every reset the configuration decoder drops words up to and including
 the first word with ``tlast``. The configuration source must send one word

@@ -2,8 +2,8 @@ MILONGA-DBF interface
 =====================
 
 MILONGA-DBF forms one beam from 32 antenna elements. Every element stream is
-delayed by its own true time delay with a cubic Lagrange interpolator,
-multiplied by a complex weight and summed into one beam sample per frame of 8
+delayed by its own true time delay with a Lagrange interpolator, parabolic
+in the delivered design, multiplied by a complex weight and summed into one beam sample per frame of 8
 cycles. This page gives what is seen at the ports of the subsystem and of its
 two partitions, in enough detail to build a bit-exact model and a testbench
 from it. Sizes, floorplan and timing budgets are in the design specification.
@@ -82,6 +82,18 @@ Port                   Width  Dir  Use
 ``scan_out``           6      out  scan chain outputs (tied low in the RTL)
 =====================  =====  ===  =================================================
 
+Every slot s of an open frame gives ``y_valid`` with ``y_slot`` = s and y
+from the history as written (zero for a slot without its tag). ``y_bad`` is
+high from the first slot without its tag to slot 7.
+
+A command at the ``bist_`` pins taken at edge c acts on all four macros at
+edge c + 1. Bit 1 of ``bist_write`` and ``bist_invert`` is the upper half
+[63:32], bit 0 the lower. A write drives the background of its command
+(``bist_checker`` with ``bist_addr[0]``, each half inverted by its
+``bist_invert`` bit) and enables the halves that ``bist_write`` names. A read
+is compared with the background of its own command, and a mismatch in bank b
+sets ``bist_fail[b]`` at edge c + 3, where it stays until reset.
+
 Weight-and-sum (``dbf_wsum``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -130,8 +142,8 @@ Frames
 
 A frame is the sample instant of all 32 elements: tags 0 to 7 in 8
 consecutive cycles on each of the four element ports. The ports must be
-frame-aligned, so that all four carry the same ``tvalid`` and the same
-``tid`` in every cycle.
+frame-aligned, so that all four carry the same sample instant in the same
+cycles, with the same ``tvalid`` and ``tid``.
 
 Every unit (the top on port 0, and each tile on its own port) follows the
 same frame rule:
@@ -207,6 +219,9 @@ With order 2 (parabolic, through x0, x1 and x2 alone):
     h1 = -9 x0 + 12 x1 - 3 x2
     h2 =    x0 -  2 x1 +   x2
     h3 = 0
+
+The delivered tiles use order 2 (parabolic). Order 3 is available through the
+tile parameter ``INTERP_ORDER``.
 
 The factors of mu have 18 fraction bits and are rounded half up:
 
@@ -292,6 +307,9 @@ that is the frame before, since frames open at least 8 edges apart. Before the
 first broadcast after reset, the stored values are index 0, phase 0 and
 bank 0.
 
+At the tile's ports, a frame whose tag 0 is taken at edge t adopts the fields
+of the latest ``phase_strobe`` taken at or before t - 1.
+
 Configuration
 -------------
 
@@ -311,7 +329,8 @@ Bits that the table does not name are ignored. A packet is *malformed* when
 its opcode is unknown or when ``tlast`` does not come with its last word. A
 malformed packet is dropped whole. If ``tlast`` came early the next word is a
 header; otherwise the decoder drops every word up to and including the next
-word with ``tlast``. After reset the decoder drops words in the same way up
+word with ``tlast``. A header with an unknown opcode and ``tlast`` ends its
+packet, and the next word is a header. After reset the decoder drops words in the same way up
 to and including the first word with ``tlast``, so a source that has just
 left reset sends one word with ``tlast`` (its content is ignored) before its
 first packet.
@@ -344,7 +363,8 @@ During a swap, from start(M - 1) to start(M) + 24 inclusive:
 * a write whose payload is accepted is discarded;
 * a commit is held, and a later commit replaces a held one. At the end of
   the swap the held commit is handled as if it had been accepted at edge
-  start(M) + 25, with that edge's m.
+  start(M) + 25, with that edge's m, so a held commit is a swap of its own,
+  with its own window.
 
 If the input pauses before frame M, the swap waits with it: it ends only 24
 edges after frame M opens.
@@ -354,8 +374,9 @@ edges, frame 99 at edge 1000 and frame 100 at edge 1008. Writes accepted from
 edge 1000 to 1032 are discarded, and the copy happens at edge 1033. A second
 commit(100) accepted at edge 1010 is held. At edge 1033 frame 103 is the
 latest (it opened at 1032), so d = (100 - 103) mod 2^16 = 65533 and the swap
-is scheduled for frame 105. Since the banks are equal after the copy, that
-swap changes nothing.
+is scheduled for frame 105. That swap makes live what the inactive bank holds
+at edge 1040, so it changes nothing only if no write is accepted from 1033 to
+1039, and writes accepted from 1040 to 1072 are discarded.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -433,8 +454,9 @@ all 16 macros is tested in parallel.
 ==============================================  ==============================================
 Event                                           Outcome
 ==============================================  ==============================================
-``mbist_start`` high at an accepting edge,      the run starts; ``m_beam_tvalid`` stays low
-controller idle since reset                     from then until the next reset
+``mbist_start`` high at an accepting edge,      the run starts, and no beam sample after the
+controller idle since reset                     one taken at edge t + 2 is offered until the
+                                                next reset
 ``mbist_start`` high at an accepting edge       a rerun starts, as a full run from the first
 after a run, low at the accepting edge before   operation
 ``mbist_start`` high at the edge before too     ignored, so a start held high across the end

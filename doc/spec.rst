@@ -161,7 +161,8 @@ At start(m) the top computes the index (m + 1) mod 64, P12(m + 1) and the
 bank of frame m + 1. They travel with ``phase_strobe`` through the same
 number of registers to every tile, and each tile adopts them at its next
 frame opening. With aligned ports the next opening is 8 edges later, and the
-values must be in the tile's staging register one edge before it. This gives
+values must be in the tile's staging register by the edge at which the tag 0
+enters the tile's input register. This gives
 a budget of 7 cycles from port 0's tag 0 reaching the top's copy.
 
 =====================================================  ===========
@@ -169,8 +170,9 @@ Register                                               Loads at
 =====================================================  ===========
 top copy of port 0 valid and tag                       start(m)
 compute (index, phase, bank)                           start(m) + 1
-channel stages 1 to 3                                  start(m) + 2 to + 4
-tile ``phase_`` input register                         start(m) + 5
+channel stages 1 and 2                                 start(m) + 2 and + 3
+tile ``phase_`` input register                         start(m) + 4
+tile staging register                                  start(m) + 5
 =====================================================  ===========
 
 The plan uses 5 of the 7 cycles. The interface specification, section Phase
