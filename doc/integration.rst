@@ -208,7 +208,12 @@ not the one that its level's sign-off report judged. Every file is named after
 its level (``dbf_tile``, ``dbf_wsum`` or ``dbf_top``), then its corner or mode.
 From release 1.3 the top's views are those of the top with the timing ECO on
 the top of release 1.2 (``HANDOFF_TOP=dbf_top_eco`` gives release 1.2's), and
-its ports, pins and outline are release 1.1's. The top now delivers at most
+its ports, pins and outline are release 1.1's. This is the top on which ``make
+signoff`` runs the project's own checks. The levels with spare cells of
+release 1.4, which is not released, are collected with
+``HANDOFF_TOP=dbf_top_spare HANDOFF_SUFFIX=_spare
+HANDOFF_ABSTRACT=build/flow/abstract_spare``, and ``make signoff`` runs the
+own checks on that top too. The top now delivers at most
 40 ps of transition to every partition input pin, so the partitions' views
 time their inputs within about 26 ps of flat timing.
 

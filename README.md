@@ -126,8 +126,9 @@ GDS, then the top on views that read the partitions' sign-off parasitics. It
 applies the functional ECO's patch to a copy and synthesizes it (`make
 eco-src`), makes the functional ECO on the routed top (`make gds-dbf_top_eco`)
 and the timing ECO on that top from sign-off's extraction of it (`make
-gds-dbf_top_eco2`), and signs off each in its own configuration. Beside
-those it adds spare cells to both partitions (`make gds-dbf_tile_spare
+gds-dbf_top_eco2`), signs off each in its own configuration, and runs the
+own checks on release 1.3's top (`make own-checks-eco2`), the top that `make
+handoff` collects. Beside those it adds spare cells to both partitions (`make gds-dbf_tile_spare
 gds-dbf_wsum_spare`), signs them off and writes their views (`make
 views-spare`), then adds spare cells to release 1.3's top (`make
 gds-dbf_top_spare`), signs it off on the partitions with spares, runs the own
