@@ -3,8 +3,8 @@ MILONGA-DBF interface
 
 MILONGA-DBF forms one beam from 32 antenna elements. Every element stream is
 delayed by its own true time delay with a Lagrange interpolator, parabolic
-in the delivered design, multiplied by a complex weight and summed into one beam sample per frame of 8
-cycles. This page gives what is seen at the ports of the subsystem and of its
+in the delivered design, multiplied by a complex weight and summed into one
+beam sample per frame of 8 cycles. This page gives what is seen at the ports of the subsystem and of its
 two partitions, in enough detail to build a bit-exact model and a testbench
 from it. Sizes, floorplan and timing budgets are in the design specification.
 
@@ -330,10 +330,10 @@ its opcode is unknown or when ``tlast`` does not come with its last word. A
 malformed packet is dropped whole. If ``tlast`` came early the next word is a
 header; otherwise the decoder drops every word up to and including the next
 word with ``tlast``. A header with an unknown opcode and ``tlast`` ends its
-packet, and the next word is a header. After reset the decoder drops words in the same way up
-to and including the first word with ``tlast``, so a source that has just
-left reset sends one word with ``tlast`` (its content is ignored) before its
-first packet.
+packet, and the next word is a header. After reset the decoder drops words
+in the same way up to and including the first word with ``tlast``, so a
+source that has just left reset sends one word with ``tlast`` (its content
+is ignored) before its first packet.
 
 Offsets, weights and the ratio have two banks. One bank is live and is used
 by the datapath. Writes go into the other, inactive bank. Both banks are zero
