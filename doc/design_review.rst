@@ -766,9 +766,11 @@ and scripts, and sign-off's documentation.
        spares placed again. Sign-off counts new nets as rerouted, so the
        goal allows the tie nets alone, and the floorplan check compares
        every released net's wire with the released database. The tile (run
-       S5) and the top came clean with no released net changed; the
-       weight-and-sum's tie wires keep corner-spacing markers after four
-       attempts, and its configuration stands in the pending list.
+       S5) and the top came clean with no released net changed. In the
+       weight-and-sum, where placing the spares again only moved the
+       corner-spacing markers, each marker becomes an obstruction for the
+       next attempt's tie routing, and run S6 came clean at its sixth
+       attempt.
 
      - each spare configuration's frozen table and goals, the floorplan
        check's wire comparison, flat timing and level figures on the top

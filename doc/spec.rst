@@ -715,16 +715,22 @@ with M4 (horizontal, above the held M2 wires) as well. The detailed router on a
 routed database rips up and reroutes neighbouring nets, so the tie nets are
 routed in a scratch session from the DEF in which every other net is held as
 special wiring with its exact shapes (its vias' metal as wires too), and
-their wiring is copied into the database. The router keeps no corner spacing to held wires, so the spliced
-database is checked once more with the detailed router's rule check, in
-which every net is a plain one. Where the router or that check leaves a
-violation at a spare or a tie net, the spares involved are placed again away
-from the site and the stage is repeated, at most twelve times (four in the
-weight-and-sum, whose last attempt writes what is left for sign-off to
-list). The goal is that no released net changes its wire. Sign-off counts a new net as
-rerouted, so each configuration's goal allows the tie nets alone, and the
-floorplan check compares every released net's wire with the released
-database.
+their wiring is copied into the database. The router keeps no corner
+spacing to held wires, so the spliced database is checked once more with the
+detailed router's rule check, in which every net is a plain one. Where the
+router or that check leaves a violation at a spare or a tie net, the spares
+involved are placed again away from the site and the stage is repeated, at
+most twelve times, the last attempt writing what is left for sign-off to
+list. In the weight-and-sum, placing the spares again only moved the check's
+corner-spacing markers. There a marker between a tie wire and a released wire
+becomes an obstruction on its layer, the marker grown by the corner spacing
+(20 nm), and the next attempt's scratch router routes the tie wires round it
+with the spares where they were. A marker on M2 over a spare, where an
+obstruction could take the access to its pins, or one that recurs at an
+obstruction, still has its spares placed again. The goal is that no
+released net changes its wire. Sign-off counts a new net as rerouted, so
+each configuration's goal allows the tie nets alone, and the floorplan check
+compares every released net's wire with the released database.
 
 A later fix that clocks a spare flop adds its clock pin and wire (about 1.2
 to 2 fF) to a clock leaf, which delays every sink on that leaf by about 0.8

@@ -78,20 +78,27 @@ if {$step eq "splice"} {
   set text [read $drc]
   close $drc
   set found {}
-  foreach {match sources} [regexp -all -inline -line {^\s*srcs: (.*)$} $text] {
-    if {[string match *spare_* $sources]} {
-      lappend found $sources
+  foreach violation [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    if {[regexp -line {^\s*srcs: (.*)$} $violation -> sources] && [string match *spare_* $sources]} {
+      lappend found $violation
     }
   }
   puts "spare: [llength $found] violations at spare cells or tie nets on the database"
 
   # On the last attempt the database is written with what is left, and
-  # sign-off's routing check lists it
+  # sign-off's routing check lists it. Before that, the tie wires are kept
+  # out of the markers' sites, or their spares are placed again.
   if {[llength $found] && $::env(SPARE_LAST_ATTEMPT)} {
     puts "spare: [llength $found] violations left at spare cells or tie nets after the last attempt"
   } elseif {[llength $found]} {
     source $::env(PROJECT_DIR)/flow/spare_avoid.tcl
-    place_again [join $found \n]
+    lassign [keep_out $found] added left
+    if {[llength $left]} {
+      place_again [join $left \n]
+    }
+    if {$added} {
+      exit 3
+    }
     error "spare: the violations name no spare cell"
   }
   collect_fillers

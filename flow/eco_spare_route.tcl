@@ -10,6 +10,16 @@ if {$::env(SPARE_LEVEL) eq "dbf_top"} {
 read_physical
 read_def $out/6_2_spare_held.def
 
+# Keep-outs round the markers of earlier attempts
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set keepouts [open $::env(SPARE_KEEPOUT)]
+while {[gets $keepouts line] >= 0} {
+  lassign $line layer x1 y1 x2 y2
+  odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
+}
+close $keepouts
+
 set_routing_layers -signal $::env(SPARE_ROUTE_LAYERS)
 global_route -verbose
 detailed_route -droute_end_iter $::env(SPARE_ROUTE_ITERATIONS) -output_drc $out/reports/6_2_spare_route_drc.rpt -verbose 1

@@ -48,6 +48,14 @@ SPARE_GROW_ENDS_dbf_tile = 0
 SPARE_GROW_ENDS_dbf_wsum = 20
 SPARE_GROW_ENDS_dbf_top = 0
 
+# Keep-outs round the markers that the spliced tie wires meet on the
+# database, grown by the layers' corner spacing (nm); 0 places the spares
+# again instead. Only the weight-and-sum uses them, since placing its spares
+# again moved the markers without ending them.
+SPARE_KEEPOUT_GROW_dbf_tile = 0
+SPARE_KEEPOUT_GROW_dbf_wsum = 20
+SPARE_KEEPOUT_GROW_dbf_top = 0
+
 # Routing of the tie nets: layers, the detailed router's iterations, and the
 # attempts with spares placed again
 SPARE_ROUTE_LAYERS = M2-M4
@@ -55,11 +63,7 @@ SPARE_ROUTE_ITERATIONS = 3
 SPARE_ATTEMPTS_dbf_tile = 12
 SPARE_ATTEMPTS_dbf_top = 12
 
-# The weight-and-sum's tie wires did not come clean of corner-spacing markers
-# in twelve attempts (40, 19 and 20 markers on the spliced database), so its
-# stage stops at the fourth and writes what is left, which sign-off's routing
-# check lists
-SPARE_ATTEMPTS_dbf_wsum = 4
+SPARE_ATTEMPTS_dbf_wsum = 12
 
 SPARE_START_dbf_tile = $(FLOW_BUILD)/dbf_tile
 SPARE_START_dbf_wsum = $(FLOW_BUILD)/dbf_wsum
@@ -82,7 +86,8 @@ $(1)_SPARE_BUILD = $(FLOW_BUILD)/$(1)_spare
 $(1)_spare_env = $$(spare_env_$(1)) OUT_DIR=$$($(1)_SPARE_BUILD) SPARE_LEVEL=$(1) \
   SPARE_ROW_REACH=$$(SPARE_ROW_REACH_$(1)) SPARE_CLEAR_TRACKS=$$(SPARE_CLEAR_TRACKS_$(1)) SPARE_PITCH=$$(SPARE_PITCH_$(1)) SPARE_GROW_ENDS=$$(SPARE_GROW_ENDS_$(1)) SPARE_FLOP=$$(SPARE_FLOP_$(1)) SPARE_FLOP_REACH=$$(SPARE_FLOP_REACH_$(1)) \
   SPARE_TRACKS=$$($(1)_SPARE_BUILD)/6_0_spare.tracks START_ODB=$$(SPARE_START_$(1))/6_final.odb \
-  SPARE_AVOID=$$($(1)_SPARE_BUILD)/6_1_spare.avoid SPARE_ROUTE_LAYERS=$$(SPARE_ROUTE_LAYERS) SPARE_ROUTE_ITERATIONS=$$(SPARE_ROUTE_ITERATIONS)
+  SPARE_AVOID=$$($(1)_SPARE_BUILD)/6_1_spare.avoid SPARE_KEEPOUT=$$($(1)_SPARE_BUILD)/6_1_spare.keepout \
+  SPARE_KEEPOUT_GROW=$$(SPARE_KEEPOUT_GROW_$(1)) SPARE_ROUTE_LAYERS=$$(SPARE_ROUTE_LAYERS) SPARE_ROUTE_ITERATIONS=$$(SPARE_ROUTE_ITERATIONS)
 
 # Clear stretches of M2 from the released DEF
 $$($(1)_SPARE_BUILD)/6_0_spare.sig: FORCE | $$(call spare_start,$(1),def)
@@ -102,8 +107,8 @@ $$($(1)_SPARE_BUILD)/6_final.sig: FORCE | $$($(1)_SPARE_BUILD)/6_0_spare.tracks 
 	$$(call top_signature,$$($(1)_SPARE_BUILD),6_final,$$(SPARE_START_$(1))/6_final.odb $$($(1)_SPARE_BUILD)/6_0_spare.tracks $$(spare_inputs_$(1)) flow/eco_spare.tcl flow/eco_cells.tcl flow/spare_def.py flow/eco_spare_route.tcl flow/spare_avoid.tcl,$$($(1)_spare_env) $$(SPARE_ATTEMPTS_$(1)))
 
 $$($(1)_SPARE_BUILD)/6_final.odb $$($(1)_SPARE_BUILD)/6_final.def $$($(1)_SPARE_BUILD)/6_final.v &: $$($(1)_SPARE_BUILD)/6_final.sig
-	@rm -f $$($(1)_SPARE_BUILD)/6_1_spare.avoid $$($(1)_SPARE_BUILD)/6_2_spare_routed.def
-	@touch $$($(1)_SPARE_BUILD)/6_1_spare.avoid
+	@rm -f $$($(1)_SPARE_BUILD)/6_1_spare.avoid $$($(1)_SPARE_BUILD)/6_1_spare.keepout $$($(1)_SPARE_BUILD)/6_2_spare_routed.def
+	@touch $$($(1)_SPARE_BUILD)/6_1_spare.avoid $$($(1)_SPARE_BUILD)/6_1_spare.keepout
 	@cd $(CURDIR) && for attempt in $$$$(seq $$(SPARE_ATTEMPTS_$(1))); do \
 	  echo "flow: $(1)_spare 6_final, attempt $$$$attempt"; \
 	  last=$$$$([ $$$$attempt -eq $$(SPARE_ATTEMPTS_$(1)) ] && echo 1 || echo 0); \

@@ -210,3 +210,59 @@ The unchanged-wires comparison goes entry by entry through each wire's
 opcodes and data, so identical geometry encoded differently would fail (never
 pass) it. Of the spare flops' pins only CLK, SE and SI (CLK and D of a flop
 without scan) are checked to be tied; the other spares' inputs are not.
+
+Run S6, keep-outs in the weight-and-sum
+---------------------------------------
+
+Placing the spares again never ended the weight-and-sum's corner-spacing
+markers: each new placement met a fresh set at other held vias. In run S6 a
+marker that the database check finds between a tie wire and a released wire
+becomes an obstruction on its layer, the marker grown by the corner spacing
+(20 nm), and the next attempt routes the tie nets round it in the scratch
+session with the spares where they were. Markers on M2 over a spare, where
+the obstruction could take a pin's access, and markers that recur at an
+obstruction still place their spares again (specification, Spare cells).
+The stage ran from the released weight-and-sum of the clean build at
+eac1bfe, on 8 threads, with up to twelve attempts:
+
+=======  ==========================  ==========================  ================================
+Attempt  Scratch router (3 passes)   Markers on the database     Action
+=======  ==========================  ==========================  ================================
+1        21 violations               not spliced                 14 tie nets' spares placed again
+2        5                           not spliced                 5 placed again
+3        1                           not spliced                 1 placed again
+4        0                           23 (14 on M3)               14 keep-outs, 5 placed again
+5        0                           4 (M3)                      4 keep-outs
+6        0                           0                           database written
+=======  ==========================  ==========================  ================================
+
+The stage took 43 minutes. Sign-off of the result
+(``signoff run signoff/dbf_wsum_spare.toml -j 4``, local)::
+
+  FAIL  routing      6 of 7 items passed, 469 s
+          fail pending/*: nothing fails under the pending row dbf_wsum_spare:routing: remove the row
+  FAIL  drc          3 of 4 items passed, 992 s
+          fail pending/*: nothing fails under the pending row dbf_wsum_spare:drc: remove the row
+  SIGNOFF FAIL dbf_wsum_spare (not signed off): 26 passed; failed: routing, drc; open: record; ...
+
+so the routing and DRC checks pass, and only the rows that listed their
+misses fail. Those rows left the pending list with this change.
+
+===============================  ================  ================
+Figure                           S5                S6
+===============================  ================  ================
+attempts                         4 (the last)      6
+markers left on the database     23                0
+routing and DRC                  18 markers, 1     pass
+clusters, spares, tie cells      44, 572, 364      44, 572, 360
+farthest register (um)           19.06             19.71
+setup, hold (ps)                 +5.7, +0.5        +5.2, +0.5
+released nets changed            0 of 40,397       not compared
+===============================  ================  ================
+
+Not done in S6: the record run (``--record``), the floorplan check's wire
+comparison on this database, and the top on the partitions with spares. The
+weight-and-sum's utilization with spares (67.5%) is unchanged, since the
+cells are the same, so the level figures still fail it. The tile's and the
+top's stages keep placing again (keep-outs off), and their code path is the
+one that run S5 and the clean build used.
