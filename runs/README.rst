@@ -23,8 +23,9 @@ database; E2 crashed in detailed routing (its DRC column is the router's
 count in its first pass), and E3 passed sign-off but for its goals and
 record. Runs S1 to S5 add spare cells on the released databases: S1 failed
 sign-off (its DRC column is the routing check's shorts), S2 to S4 were trials
-of the stage that were not signed off, and S5's top was signed off on the
-released partitions' views. S1's slack figures were not kept, since a later
+of the stage that were not signed off, S5's top was signed off on the
+released partitions' views, and S6 is the weight-and-sum's stage with
+keep-outs round the markers. S1's slack figures were not kept, since a later
 run emptied its sign-off folder. The records explain the runs that decided
 something.
 
@@ -79,6 +80,7 @@ E4    dbf_top   timing ECO, with pads    final  +44.7     0.0       +11.6      0
 S1    dbf_tile  spares, RECT-held wires  final  not kept  not kept  not kept   0         34       6,051
 S5    dbf_tile  spare cells              final  +1.0      0.0       +3.0       0         0        6,051
 S5    dbf_top   spare cells              final  +44.8     0.0       +11.5      0         0        43,347
+S6    dbf_wsum  spares, keep-outs        final  +5.2      0.0       +0.5       0         0        8,063
 ====  ========  =======================  =====  ========  ========  =========  ========  =======  =============
 
 Records

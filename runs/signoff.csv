@@ -97,3 +97,17 @@ dbf_wsum,setup_slack_ns,0.006613
 dbf_wsum,synth_cells,37024
 dbf_wsum,timed_endpoints,19111
 dbf_wsum,wire_length_um,160895
+dbf_wsum_spare,bench_beam_interval_cycles,8
+dbf_wsum_spare,bench_latency_cycles,25
+dbf_wsum_spare,cell_area_um2,5049.52
+dbf_wsum_spare,core_area_um2,7482.19
+dbf_wsum_spare,die_area_um2,8062.94
+dbf_wsum_spare,excepted_endpoints,0
+dbf_wsum_spare,exceptions,1
+dbf_wsum_spare,hold_slack_ns,0.000521
+dbf_wsum_spare,period_ns,0.889
+dbf_wsum_spare,power_mw,24.2923
+dbf_wsum_spare,setup_slack_ns,0.005197
+dbf_wsum_spare,synth_cells,37024
+dbf_wsum_spare,timed_endpoints,19111
+dbf_wsum_spare,wire_length_um,161592
