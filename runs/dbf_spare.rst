@@ -246,23 +246,60 @@ The stage took 43 minutes. Sign-off of the result
   SIGNOFF FAIL dbf_wsum_spare (not signed off): 26 passed; failed: routing, drc; open: record; ...
 
 so the routing and DRC checks pass, and only the rows that listed their
-misses fail. Those rows left the pending list with this change.
+misses fail. With those rows taken out of the pending list, the run with
+``--record`` gave ``SIGNOFF PASS dbf_wsum_spare: 28 passed`` and wrote the
+level's record in ``runs/signoff.csv``.
+
+The top with spares was then built on these partitions (the tile with spares
+and release 1.3's top from the same clean build, ``make views-spare`` and
+``make gds-dbf_top_spare``). Its stage, with keep-outs off, wrote a DEF and a
+netlist identical byte for byte to those of the clean build's stage at
+eac1bfe (DEF sha256 2075c1aedf5f), in six attempts. Sign-off on the
+partitions with spares, with the top's two pending rows taken out
+(``signoff run signoff/dbf_top_spare.toml -j 4``)::
+
+  SIGNOFF PASS dbf_top_spare: 32 passed; not applicable: antenna, rebuilt
 
 ===============================  ================  ================
 Figure                           S5                S6
 ===============================  ================  ================
-attempts                         4 (the last)      6
-markers left on the database     23                0
-routing and DRC                  18 markers, 1     pass
-clusters, spares, tie cells      44, 572, 364      44, 572, 360
-farthest register (um)           19.06             19.71
-setup, hold (ps)                 +5.7, +0.5        +5.2, +0.5
-released nets changed            0 of 40,397       not compared
+weight-and-sum attempts          4 (the last)      6
+markers left on its database     23                0
+its routing and DRC              18 markers, 1     pass
+its spares and tie cells         572, 364          572, 360
+its farthest register (um)       19.06             19.71
+its setup, hold (ps)             +5.7, +0.5        +5.2, +0.5
+top on the spare partitions      levels, drc fail  PASS (32)
+top setup, hold (ps)             +44.8, +11.5      +44.8, +11.5
 ===============================  ================  ================
 
-Not done in S6: the record run (``--record``), the floorplan check's wire
-comparison on this database, and the top on the partitions with spares. The
-weight-and-sum's utilization with spares (67.5%) is unchanged, since the
-cells are the same, so the level figures still fail it. The tile's and the
-top's stages keep placing again (keep-outs off), and their code path is the
-one that run S5 and the clean build used.
+``make own-checks-spare`` on this top and these partitions ended with
+``own-checks-eco: dbf_top_spare FAIL: level-figures-eco``:
+
+=====================================  ===============================================
+Check                                  Result
+=====================================  ===============================================
+scan shift                             PASS
+flat timing                            PASS: boundary setup +294.5 ps (SS), hold
+                                       +60.6 ps (SS) and +13.8 ps (FF); partition
+                                       input edges 35.3 ps at SS and 22.2 ps at FF
+level figures                          FAIL on one figure: the weight-and-sum's
+                                       utilization, 67.5% against 62% within 5 points.
+                                       Skew 26.6 ps at SS and 16.1 ps at FF, reserve
+                                       121.8 ps, no boundary path under its own hold
+                                       minimum, the farthest register 19.6, 19.7 and
+                                       19.4 um from a cluster; 1,755 spares and 954 tie
+                                       cells in 135 clusters with the tile counted four
+                                       times
+reset simulation                       PASS
+floorplan check                        PASS (0 failed), released wires unchanged at
+                                       every level
+gate-level self-test                   PASS, with the six rerun cases
+proofs                                 PASS
+=====================================  ===============================================
+
+The utilization is the one miss left in release 1.4, and it stands in
+``signoff/pending``: the spares are the same cells as in S5, so only fewer or
+smaller clusters in the weight-and-sum would bring it within 67%. The
+gate-level self-test with SDF was not run again on the new weight-and-sum
+netlist. These are local runs, not a clean build.
