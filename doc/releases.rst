@@ -40,13 +40,22 @@ on the released routed databases, so that a later functional fix can be made
 in the metal layers alone (specification, Spare cells; review rows L1 to L6).
 The stage, its sign-off configurations (``signoff/dbf_tile_spare.toml``,
 ``signoff/dbf_wsum_spare.toml``, ``signoff/dbf_top_spare.toml``) and the own
-checks with spares have landed. In local runs (run S5) the tile with spares
-and the top with spares on the released partitions' views pass sign-off, and
-no released wire changed at any level. The weight-and-sum with spares keeps
-18 corner-spacing markers at its spliced tie wires, so it and the top on the
-partitions with spares are not signed off, and no clean build has run.
+checks with spares have landed. In local runs (run S6) the tile, the
+weight-and-sum and the top with spares, the top on the partitions with
+spares, pass sign-off, and no released wire changed at any level. The
+weight-and-sum's tie wires came clean once each corner-spacing marker became
+an obstruction for the next attempt's tie routing. The own checks on the top
+with spares pass but for the weight-and-sum's utilization with spares (67.5%
+against 62% within 5 points), and no clean build of the release has run.
 Release 1.3 stays the released design. The same work showed the cause of the
 boundary skew's rise in release 1.3 (``runs/skew_cause.rst``).
+
+``make signoff`` runs the own checks on release 1.3's top, the one that
+``make handoff`` collects, beside those on the top with spares. A clean
+``make -j2 signoff`` at eac1bfe on 27 December 2026 rebuilt every level on a
+new machine, repeated release 1.3's five passes and figures, gave both ECOs'
+DEFs byte for byte, and passed every own check on release 1.3's top
+(``runs/clean_build.rst``).
 
 Release 1.3
 -----------
@@ -230,9 +239,9 @@ Boundary timing
 
 * The boundary skew rose from 20.3 to 26.5 ps at SS with the timing ECO,
   because the tiles' port registers are clocked 2.0 to 5.7 ps later. The clock
-  nets into the tiles kept their wires. We take coupling to the new wires in
-  the row channel to be the cause, but it has not been proved (run record
-  "Runs E2 to E4: the timing ECO on the top's boundary nets").
+  nets into the tiles kept their wires. Coupling of 5.6 fF from the ECO's new
+  wires in the row channel to the west clock branch is the cause (run record
+  "Boundary clock skew of release 1.3").
 * The top's part of top-launched paths is judged at SS only (review row J7),
   and the partition ports still ask for no minimum delay (row J5).
 * The hold pads were sized at one HB1xp67 each from the level figures'

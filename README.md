@@ -17,20 +17,24 @@ From a clean clone at that commit, `make -j2 signoff SIGNOFF_ARGS=--release`
 gave SIGNOFF PASS with the release bars at every level on 26 December 2026
 (120 minutes): the element tile, the weight-and-sum, release 1.1's assembled
 top, release 1.2's top with its functional ECO, and release 1.3's top with the
-timing ECO (`signoff/dbf_top_eco2.toml`), in every mode and corner. Every own
-check passes on release 1.3's top. Release 1.3 changes no function and no
-partition.
+timing ECO (`signoff/dbf_top_eco2.toml`), in every mode and corner. Release
+1.3 changes no function and no partition. A clean `make -j2 signoff` at
+eac1bfe on 27 December 2026 (231 minutes, on a new machine) built every level
+again, gave the same five passes with every figure as recorded, and ran the
+current own checks on release 1.3's top, the one that `make handoff` collects:
+every one passes (`runs/clean_build.rst`).
 
 Release 1.4, spare cells at every level as a base-layer ECO on the released
-databases (specification, Spare cells), is in progress and not released. Its
-stage, configurations and own checks have landed, and local runs of the stage
-as committed at d97604d (run S5, `runs/dbf_spare.rst`) give SIGNOFF PASS for the tile with spares and for the
-top with spares on the released partitions' views, with no released wire
-changed at any level. The weight-and-sum with spares is not signed off: its
-spliced tie wires keep 18 corner-spacing markers, so the top on the
-partitions with spares is not signed off either, and no clean build of
-release 1.4 has run. These misses stand in `signoff/pending`. What each
-release changed, its commit and its sign-off are in
+databases (specification, Spare cells), is in progress and not released. The
+tile with spares gives SIGNOFF PASS in the clean build at eac1bfe, and local
+runs of the stage as committed at a16cf89 (run S6, `runs/dbf_spare.rst`) give
+SIGNOFF PASS for the weight-and-sum with spares and for the top with spares on
+the partitions with spares, with no released wire changed at any level. Of the
+own checks on that top, only the level figures fail, on the weight-and-sum's
+utilization with spares (67.5% against 62% within 5 points), which stands in
+`signoff/pending`. No clean build of release 1.4 has run: the clean build at
+eac1bfe still had the weight-and-sum's earlier stage, whose tie wires kept 23
+markers. What each release changed, its commit and its sign-off are in
 [`doc/releases.rst`](doc/releases.rst), with the known weaknesses.
 
 ## Targets and results
@@ -39,9 +43,10 @@ Each figure is from that build and names the run record that explains it (the
 runs are in `runs/README.rst`). Timing is sign-off's: extracted parasitics, 5%
 OCV, the specification's uncertainty, setup at SS and hold at FF. The tile's
 figures are run T11, the weight-and-sum's W13, release 1.1's top P12, release
-1.2's top E1 and release 1.3's top E4, which the clean build reproduced. The
-own checks ran on release 1.3's top. The rows on spare cells (release 1.4) come from
-the local run S5 instead, not from a clean build.
+1.2's top E1 and release 1.3's top E4, which both clean builds reproduced.
+The own checks' figures on release 1.3's top are from the clean build at
+eac1bfe. The rows on spare cells (release 1.4) come from the local run S6
+instead, not from a clean build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,11 +55,11 @@ the local run S5 instead, not from a clean build.
 | Top of release 1.1, whole sign-off | SIGNOFF PASS | PASS: setup +42.8 ps, hold +13.7 ps, clock slew 33.9 ps at TT, port skew 22.7 ps | P12, runs/clock_distribution.rst |
 | Top of release 1.2, whole sign-off | SIGNOFF PASS, frozen to release 1.1's top | PASS: setup +43.8 ps, hold +14.1 ps; 27 cells added, none moved, resized or removed, 55 nets rerouted | E1, runs/dbf_top_eco.rst |
 | Top of release 1.3, whole sign-off | SIGNOFF PASS, frozen to release 1.2's top | PASS: setup +44.7 ps, hold +11.6 ps; 185 cells added (goal 185), none moved, resized or removed, 301 nets rerouted (goal 301) | E4, runs/dbf_top_eco2.rst |
-| Spare cells (release 1.4, in progress) | every register within 20 um of a cluster, no released wire changed | tile 16 clusters (208 spares, 113 tie cells), farthest register 19.55 um; weight-and-sum 44 clusters (572 spares, 364 tie cells), 19.06 um; top 27 clusters (351 spares, 142 tie cells), 19.36 um; 0 of 18,332, 40,397 and 5,941 released nets changed; own checks on the top with spares pass but the weight-and-sum's utilization (67.5% against 62% within 5 points); skew 26.6 ps at SS, 16.1 ps at FF, flat boundary hold +13.8 ps at FF | S5, runs/dbf_spare.rst |
-| Tile with spares, whole sign-off | SIGNOFF PASS, frozen to the released tile | PASS: setup +1.0 ps, hold +3.0 ps (as released); 321 cells added, none moved, resized or removed, 113 nets (the tie nets) | S5, runs/dbf_spare.rst |
-| Weight-and-sum with spares, whole sign-off | SIGNOFF PASS, frozen to the released weight-and-sum | not signed off: 18 corner-spacing markers at tie wires (routing) and one M3.S.6 (DRC); setup +5.7 ps, hold +0.5 ps; 936 cells added, 364 tie nets | S5, signoff/pending |
-| Top with spares, whole sign-off | SIGNOFF PASS, frozen to release 1.3's top | PASS on the released partitions' views: setup +44.8 ps, hold +11.5 ps; 493 cells added, none moved, resized or removed, 142 tie nets; on the partitions with spares held by the weight-and-sum's miss | S5, runs/dbf_spare.rst |
-| Flat timing, every mode and corner | no negative slack | boundary setup +294.9 ps (SS), boundary hold +60.6 ps (SS), +13.5 ps (FF); overall setup +22.0 ps, hold +7.9 ps | runs/checks_flat_timing.rst |
+| Spare cells (release 1.4, in progress) | every register within 20 um of a cluster, no released wire changed | tile 16 clusters (208 spares, 113 tie cells), farthest register 19.55 um; weight-and-sum 44 clusters (572 spares, 360 tie cells), 19.71 um; top 27 clusters (351 spares, 142 tie cells), 19.36 um; no released net changed at any level; own checks on the top with spares pass but the weight-and-sum's utilization (67.5% against 62% within 5 points); skew 26.6 ps at SS, 16.1 ps at FF, flat boundary hold +13.8 ps at FF | S6, runs/dbf_spare.rst |
+| Tile with spares, whole sign-off | SIGNOFF PASS, frozen to the released tile | PASS: setup +1.0 ps, hold +3.0 ps (as released); 321 cells added, none moved, resized or removed, 113 nets (the tie nets) | S5, runs/dbf_spare.rst; clean build at eac1bfe |
+| Weight-and-sum with spares, whole sign-off | SIGNOFF PASS, frozen to the released weight-and-sum | PASS: setup +5.2 ps, hold +0.5 ps (+6.6 and +1.3 as released); 932 cells added, none moved, resized or removed, 360 tie nets | S6, runs/dbf_spare.rst |
+| Top with spares, whole sign-off | SIGNOFF PASS, frozen to release 1.3's top | PASS on the partitions with spares: setup +44.8 ps, hold +11.5 ps; 493 cells added, none moved, resized or removed, 142 tie nets | S6, runs/dbf_spare.rst |
+| Flat timing, every mode and corner | no negative slack | boundary setup +294.9 ps (SS), boundary hold +60.6 ps (SS), +13.5 ps (FF); overall setup +22.0 ps, hold +7.9 ps | runs/clean_build.rst, runs/checks_flat_timing.rst |
 | Partition input edges | at most 40 ps at SS in every mode, the kit's maximum at SS and FF | 35.3 ps at SS and 22.2 ps at FF at the worst of 624 pins, in func, mbist and shift (721.6 ps and 80 pins over 40 ps in release 1.2) | runs/checks_input_transition.rst, E4 |
 | Boundary clock skew | at most 30 ps | 26.5 ps at SS, 16.6 ps at FF, flat (20.3 and 17.1 ps in release 1.2) | runs/dbf_top_eco2.rst |
 | Boundary budget | reserve and top route from the built design; hold minimum per path | reserve 121.8 ps (30 ps skew, 65.8 ps OCV on 1,316.7 ps of unshared clock path, 26.0 ps view error), top route 442.2 ps against 108.1 ps measured, top-launched 402.5 ps against 592.2 ps; at FF reserve 83.9 ps, route 76.7 ps against 480.1 ps; hold minimum 53.6 to 75.6 ps at FF and 64.0 to 100.0 ps at SS, no path under its own (20 padded) | runs/checks_level_figures.rst, E4 |
@@ -90,15 +95,17 @@ Closed, with the details of each release in `doc/releases.rst`:
   reset (release 1.2) and the timing ECO on the boundary nets (release 1.3).
 - Sign-off with the release bars at every level and in both ECOs'
   configurations (`runs/signoff.csv`), the own checks and the hand-off views.
-
+- `make signoff` runs the own checks on release 1.3's top, which `make
+  handoff` collects, and they pass in the clean build at eac1bfe.
 - The cause of the boundary skew's rise in release 1.3 is shown: the timing
   ECO's new wires in the row channel couple 5.6 fF to the west clock branch
   (`runs/skew_cause.rst`).
+- The spare cells' sign-off at every level in local runs (run S6).
 
-Open, in `signoff/pending`: the weight-and-sum with spares (routing and DRC
-markers, no record, utilization 67.5%) and with it the top on the partitions
-with spares (levels, and DRC markers inside the weight-and-sum). Release 1.4 has no clean build. The known weaknesses, chiefly the
-partitions' small port margins, are listed in `doc/releases.rst`.
+Open, in `signoff/pending`: the weight-and-sum's utilization with spares
+(67.5% against 62% within 5 points). Release 1.4 has no clean build. The
+known weaknesses, chiefly the partitions' small port margins, are listed in
+`doc/releases.rst`.
 
 ## Using it
 
