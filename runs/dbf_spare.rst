@@ -292,8 +292,9 @@ level figures                          FAIL on one figure: the weight-and-sum's
                                        cells in 135 clusters with the tile counted four
                                        times
 reset simulation                       PASS
-floorplan check                        PASS (0 failed), released wires unchanged at
-                                       every level
+floorplan check                        PASS (0 failed): 0 of 18,332, 40,397 and 5,941
+                                       released nets changed, 113, 360 and 142 new tie
+                                       nets
 gate-level self-test                   PASS, with the six rerun cases
 proofs                                 PASS
 =====================================  ===============================================
