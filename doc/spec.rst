@@ -163,7 +163,7 @@ number of registers to every tile, and each tile adopts them at its next
 frame opening. With aligned ports the next opening is 8 edges later, and the
 values must be in the tile's staging register by the edge at which the tag 0
 enters the tile's input register. This gives
-a budget of 7 cycles from port 0's tag 0 reaching the top's copy.
+a budget of 8 cycles from port 0's tag 0 reaching the top's copy.
 
 =====================================================  ===========
 Register                                               Loads at
@@ -175,11 +175,11 @@ tile ``phase_`` input register                         start(m) + 4
 tile staging register                                  start(m) + 5
 =====================================================  ===========
 
-The plan uses 5 of the 7 cycles. The interface specification, section Phase
+The plan uses 5 of the 8 cycles. The interface specification, section Phase
 and ratio, states the rule that follows from this depth (a frame opening at t
 adopts the values of the latest start(m) with start(m) <= t - 5), so a stage
 added here is seen at the ports by a skewed port and must be entered there
-too. If more than two stages were ever needed, a second staging register in
+too. If more than three stages were ever added, a second staging register in
 each tile would buy a whole frame.
 
 Memories
