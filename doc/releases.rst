@@ -46,8 +46,9 @@ spares, pass sign-off, and no released wire changed at any level. The
 weight-and-sum's tie wires came clean once each corner-spacing marker became
 an obstruction for the next attempt's tie routing. The own checks on the top
 with spares pass but for the weight-and-sum's utilization with spares (67.5%
-against 62% within 5 points), and no clean build of the release has run.
-Release 1.3 stays the released design. The same work showed the cause of the
+against 62% within 5 points). Fewer clusters there miss the 20 um reach
+before they meet the area (run S7), so that miss needs a change to the plan.
+No clean build of the release has run. Release 1.3 stays the released design. The same work showed the cause of the
 boundary skew's rise in release 1.3 (``runs/skew_cause.rst``).
 
 ``make signoff`` runs the own checks on release 1.3's top, the one that

@@ -25,7 +25,8 @@ record. Runs S1 to S5 add spare cells on the released databases: S1 failed
 sign-off (its DRC column is the routing check's shorts), S2 to S4 were trials
 of the stage that were not signed off, S5's top was signed off on the
 released partitions' views, and S6 is the weight-and-sum's stage with
-keep-outs round the markers and the top on the partitions with spares. S1's slack figures were not kept, since a later
+keep-outs round the markers and the top on the partitions with spares. Runs S7a and S7b placed fewer
+clusters in the weight-and-sum and stopped there, so they have no timing. S1's slack figures were not kept, since a later
 run emptied its sign-off folder. The records explain the runs that decided
 something.
 
@@ -82,6 +83,8 @@ S5    dbf_tile  spare cells              final  +1.0      0.0       +3.0       0
 S5    dbf_top   spare cells              final  +44.8     0.0       +11.5      0         0        43,347
 S6    dbf_wsum  spares, keep-outs        final  +5.2      0.0       +0.5       0         0        8,063
 S6    dbf_top   on S6's partitions       final  +44.8     0.0       +11.5      0         0        43,347
+S7a   dbf_wsum  spares, 24 clusters      place  n/a       n/a       n/a        not run   not run  8,063 (5,014)
+S7b   dbf_wsum  spares, 26 clusters      place  n/a       n/a       n/a        not run   not run  8,063 (5,017)
 ====  ========  =======================  =====  ========  ========  =========  ========  =======  =============
 
 Records
@@ -125,7 +128,7 @@ Records
   routed top (run E1), with the picture ``dbf_top_eco_west.png``.
 * ``dbf_top_eco2.rst``: the timing ECO on release 1.2's top (runs E2 to E4),
   with the picture ``dbf_top_eco2_channels.png``.
-* ``dbf_spare.rst``: spare cells at every level (runs S1 to S6), with the
+* ``dbf_spare.rst``: spare cells at every level (runs S1 to S7), with the
   pictures ``dbf_tile_spares.png`` and ``dbf_top_spares.png``.
 * ``skew_cause.rst``: the cause of the boundary skew's rise in release 1.3.
 * ``checks_input_transition.rst``: the transition at every partition input

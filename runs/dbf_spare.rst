@@ -304,3 +304,38 @@ The utilization is the one miss left in release 1.4, and it stands in
 smaller clusters in the weight-and-sum would bring it within 67%. The
 gate-level self-test with SDF was not run again on the new weight-and-sum
 netlist. These are local runs, not a clean build.
+
+Run S7, fewer clusters in the weight-and-sum
+--------------------------------------------
+
+The released weight-and-sum holds 4,969.0 um² of cells in a core of 7,482.2
+um² (66.4%), so 44.1 um² of spares fit under 67%. There a cluster with its
+tie cells takes about 1.83 um² (1.47 um² of spares and eight or nine tie
+cells), so at most 24 clusters fit. To see whether that many still keep every
+register within 20 um, the stage's placement step was run alone from the
+released database with a larger pitch limit (``flow/eco_spare.tcl`` with
+``SPARE_STEP=place`` and ``SPARE_PITCH`` of 18 and 20.5, the stage's other
+settings as in ``flow/spare.mk``), and ``flow/check_level_figures.tcl`` read
+the placed database. Nothing was routed or signed off, and the stage in
+the repository stays as in S6.
+
+=====  ===========  ========  ============  ===========  ===========  ==============
+Run    Pitch limit  Grid      Clusters      Tie cells    Utilization  Farthest
+                                                                      register (um)
+=====  ===========  ========  ============  ===========  ===========  ==============
+S6     15.5 um      15 by 3   44 (572)      360          67.49%       19.06
+S7b    18 um        13 by 2   26 (338)      215          67.05%       24.95
+S7a    20.5 um      12 by 2   24 (312)      214          67.01%       20.66
+=====  ===========  ========  ============  ===========  ===========  ==============
+
+The spares are in brackets, and S6's farthest register is the one at its
+first placement. With six rows of reach in place of twelve, the tie cells
+fell by one or two at either pitch, so the tie cells come from the flops'
+rows, not from the reach. Fewer clusters miss the reach, because a cluster's
+centre drifts from its grid point towards the few sites where its flops fit,
+and even the plan's 24 clusters are 0.6 um² over the area. With this
+cluster, the weight-and-sum cannot meet both the 20 um reach and 67%, so the
+utilization stays listed with S6's figure. Bringing it within 67% needs a
+change to the plan, such as a smaller cluster in the weight-and-sum (its two
+flops are 40% of its spares' area), and that change has not been reviewed or
+built.

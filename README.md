@@ -32,7 +32,10 @@ SIGNOFF PASS for the weight-and-sum with spares and for the top with spares on
 the partitions with spares, with no released wire changed at any level. Of the
 own checks on that top, only the level figures fail, on the weight-and-sum's
 utilization with spares (67.5% against 62% within 5 points), which stands in
-`signoff/pending`. No clean build of release 1.4 has run: the clean build at
+`signoff/pending`. Placing fewer clusters there (run S7) does not cure it:
+the plan's 24 clusters would give 67.01% and leave a register 20.66 um from a
+cluster, so the cure needs a change to the plan, which has not been made. No
+clean build of release 1.4 has run: the clean build at
 eac1bfe still had the weight-and-sum's earlier stage, whose tie wires kept 23
 markers. What each release changed, its commit and its sign-off are in
 [`doc/releases.rst`](doc/releases.rst), with the known weaknesses.
@@ -103,7 +106,8 @@ Closed, with the details of each release in `doc/releases.rst`:
 - The spare cells' sign-off at every level in local runs (run S6).
 
 Open, in `signoff/pending`: the weight-and-sum's utilization with spares
-(67.5% against 62% within 5 points). Release 1.4 has no clean build. The
+(67.5% against 62% within 5 points; fewer clusters miss the 20 um reach, run
+S7). Release 1.4 has no clean build. The
 known weaknesses, chiefly the partitions' small port margins, are listed in
 `doc/releases.rst`.
 
