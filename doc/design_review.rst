@@ -43,7 +43,7 @@ specification, and the run that covers it.
      - serious
      - Every unit opens a frame on the same event, an accepted tag 0. The top
        broadcasts index, phase and bank one frame ahead, and each tile adopts
-       them at its own next opening, 5 cycles into a budget of 7.
+       them at its own next opening, 5 cycles into a budget of 8.
      - commit run (commit(M) changes beam sample M in all 32 elements), frames
        run (lost tag 0 on one port, then recovery), model check of a lost
        frame start
